@@ -1,0 +1,21 @@
+// ============================================================================
+// tiv_sync.sv : two-register level synchronizer
+// ============================================================================
+
+module tiv_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+  logic stable;
+
+  always_ff @(posedge clk) begin
+    meta   <= d;
+    stable <= meta;
+  end
+
+  assign q = stable;
+
+endmodule

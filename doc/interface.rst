@@ -401,23 +401,21 @@ the number of IPv6 prefixes (8 and 2 in this release).
 
 .. table:: Pipe configuration registers
 
-   ============  ============  ======================  ===========================
-   Index         Name          Fields                  Reset
-   ============  ============  ======================  ===========================
-   0x00          ``CONTROL``   0: anti-spoof enable    0
-   0x01          ``ACTIONS``   2r+1:2r: action of      every action 3
-                               reason r (r = 1..18)    (0x3F_FFFF_FFFC)
-   0x02          ``INFO``      7:0 ``N4``, 15:8 ``N6``  read only
-   0x10 + i      ``PREFIX4_i`` 31:0 value, 37:32       0
-                               length, 38 source
-                               enable, 39 destination
-                               enable (i < ``N4``)
-   0x20 + j      ``PREFIX6_j`` 127:0 value (j <        0
-                 value         ``N6``)
-   0x28 + j      ``PREFIX6_j`` 7:0 length, 8 source    0
-                 control       enable, 9 destination
-                               enable (j < ``N6``)
-   ============  ============  ======================  ===========================
+   ============  ===============  ===============================  ================
+   Index         Name             Fields                           Reset
+   ============  ===============  ===============================  ================
+   0x00          ``CONTROL``      0 anti-spoof enable              0
+   0x01          ``ACTIONS``      2r+1:2r action of reason r       every action 3
+                                  (r = 1 to 18)                    (0x3F_FFFF_FFFC)
+   0x02          ``INFO``         7:0 ``N4``, 15:8 ``N6``          read only
+   0x10 + i      ``PREFIX4_i``    31:0 value, 37:32 length,        0
+                                  38 source enable, 39
+                                  destination enable (i < ``N4``)
+   0x20 + j      ``PREFIX6V_j``   127:0 value (j < ``N6``)         0
+   0x28 + j      ``PREFIX6C_j``   7:0 length, 8 source enable,     0
+                                  9 destination enable
+                                  (j < ``N6``)
+   ============  ===============  ===============================  ================
 
 Anti-spoof is off after a main reset, so no lookup affects a verdict until
 software has loaded the ways and set the enable.
@@ -434,7 +432,8 @@ engine then sends the operation, with the data of ``BE_WDATA0`` to
 every selected pipe has responded. The read data of the lowest-numbered
 selected pipe is kept in ``BE_RDATA0`` to ``BE_RDATA3``. A command written
 while the engine is busy is ignored and sets the overrun flag. A command
-with an empty pipe mask does nothing.
+with an empty pipe mask does nothing. ``BE_RDATA0`` to ``BE_RDATA3`` are
+loaded by every operation, so a write leaves them zero.
 
 7.2 Capture buffer
 ------------------
@@ -455,16 +454,18 @@ A header whose verdict is 3 offers a record to the capture unit. A record is
    383:361    timestamp     ``clk`` cycle count, modulo 2^23
    =========  ============  =================================================
 
-The timestamps of two records differ by exactly the number of cycles between
-their headers at the lanes (modulo 2^23). The timestamp counter starts at
-zero when the main reset ends.
+The timestamp of a record is the number of cycles from cycle *r* + 4 after
+the last main reset (section 2.1) to the cycle in which its header was
+presented, modulo 2^23.
 
 The buffer holds at most 256 records, stored in order and read in order.
 Software reads the oldest record by writing ``CAP_POP``. The read takes the
 cycle after the request reaches the capture unit, and no record is stored in
 that cycle. The record is then in ``CAP_RECORD0`` (bits 31:0) to
 ``CAP_RECORD11`` (bits 383:352), and ``CAP_STATUS`` says whether a record was
-read. The buffer does not overwrite, so a full buffer loses new records.
+read. A read of an empty buffer leaves ``CAP_RECORD0`` to ``CAP_RECORD11``
+unchanged. The buffer does not overwrite, so a full buffer loses new
+records.
 
 7.3 Arbitration, rate limits and losses
 ---------------------------------------
@@ -496,12 +497,12 @@ after a grant the pointer moves to the pipe after the winner. Records of one
 header cycle are counted in the same cycle, so the counters and the stored
 records always add up to the records offered.
 
-Each reason has a token bucket, counted in units of 1/256 record. In every
-cycle the bucket gains ``rate`` units and is then limited to ``burst`` x 256.
-A record passes when its reason's limit is disabled, or when the bucket holds
-at least 256 units at the start of the cycle. The winner of the arbitration
-takes 256 units from the bucket of its reason when that limit is enabled. The
-buckets are empty after a main reset.
+Each reason has a token bucket, counted in units of 1/256 record. A record
+passes when its reason's limit is disabled, or when the bucket holds at least
+256 units at the start of the cycle. At the end of every cycle the bucket
+loses the 256 units that a winner of the arbitration takes when its reason's
+limit is enabled, gains ``rate`` units, and is then limited to ``burst`` x
+256. The buckets are empty after a main reset.
 
 8. Register ring
 ================
@@ -536,8 +537,10 @@ Every request taken gets exactly one response flit, with hop 0, kind 2, and
 the tag and address of the request. Its data is the read data of a read with
 status OK, and zero otherwise. Forwarded flits have priority on the output. A
 RETRY answered at once leaves in the cycle that the request's own forwarding
-would have used. A completed access waits for the first output cycle that no
-forwarded flit or RETRY uses.
+would have used. A completed access is answered only once its handshake with
+the main side has returned to idle, so the node takes a new access from the
+cycle in which the response leaves. That response then waits for the first
+output cycle that no forwarded flit or RETRY uses.
 
 8.3 Access and RETRY
 --------------------
@@ -596,7 +599,8 @@ unless stated.
    ================  ========================  ====  =================================
 
 The loss causes *c* are 0 arbitration, 1 rate, 2 read, 3 full and 4
-clearing. Every other address is unmapped.
+clearing. ``LOSS_r_c`` is mapped for r = 1 to 18 and c = 0 to 4 only, and
+every other address is unmapped.
 
 8.5 Order of accesses
 ---------------------

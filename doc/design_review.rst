@@ -1,0 +1,104 @@
+..
+   ==========================================================================
+   design_review.rst : faults found in the plan, with fixes and tests
+   ==========================================================================
+
+=============================================
+Tunnel inner-header validator: design review
+=============================================
+
+1. Findings
+===========
+
+The plan was reviewed against the statement of work before design work began,
+by working concrete cases through it. Findings 1 to 11 came from the first
+review and 12 to 14 from a second one. Each fault is listed below with its
+failing case, its severity, the fix now in the plan and the specification,
+and the test or run that covers it.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The kit's memory model ORs each write into the old word and starts unknown, so a moved binding keeps its old port and a deleted one stays valid.
+     - serious
+     - The memory wrapper is simulated with the project's own model: a replacing write, old data on a read during a write, and an unknown output after a cycle with no access.
+     - Bench: binding rewrite and delete with read-back, and a capture buffer that wraps past 256 entries.
+   * - 2
+     - Words never written after reset carry X into the verdict, and a reset during a broadcast binding write leaves the pipes disagreeing.
+     - serious
+     - Each pipe clears its four ways, and the top its capture memories, in 256 cycles after the main reset. Anti-spoof is off until software sets it.
+     - Four-state check after reset. Bench: main reset during a pending binding write, then read-back of all pipes.
+   * - 3
+     - The verdict lane misses revision B's 445 ps by about 85 ps, and against the port's own clock edge the insertion alone misses.
+     - serious
+     - Port delays count from the mean clock arrival. The partition keeps 120 ps and the top 230 ps.
+     - Partition timing with the revision-B budgets. Revision-B top timing (not yet run).
+   * - 4
+     - The revision-B band has no room for the power via stacks that cross it.
+     - serious
+     - The band is 344 tracks plus those under the crossing straps (about 32 um), reserved before routing.
+     - Floorplan check of the reserved band. Revision-B routing (not yet run).
+   * - 5
+     - A synchronous reset misses registers behind a closed clock gate.
+     - serious
+     - The clock-gate wrapper ORs the reset into the enable.
+     - Gate simulation from random start states. Four-state check after reset.
+   * - 6
+     - East-edge pins face the outer east memory, which blocks M1 to M4.
+     - moderate
+     - Capture pins lie between the memory band and the revision-B band, and maintenance pins below the memory band.
+     - Floorplan check of the pin spans.
+   * - 7
+     - The register bus is longer than a one-cycle reach.
+     - moderate
+     - One more register stage each way in the channel between pipes 1 and 2.
+     - Placed setup timing of the register bus at SS.
+   * - 8
+     - A flood of drop records starves software reads and hides losses.
+     - moderate
+     - A pending software read takes the next cycle, and every lost record is counted by reason and cause.
+     - Bench: capture flood with reads, and the sum of counters and stored records.
+   * - 9
+     - The stage allowance is about 620 ps, and the 30-word checksum does not fit one stage.
+     - moderate
+     - The checksum is spread over stages 3 to 5.
+     - Placed setup timing at SS.
+   * - 10
+     - The partition's M5 drop is counted by neither level.
+     - moderate
+     - The partition's drop analysis takes its sources at the top's via landings.
+     - Partition and top IR drop at sign-off (not yet run).
+   * - 11
+     - The ring node accepts a request just after a main reset.
+     - moderate
+     - The main side answers RETRY to a request that is already pending when its reset ends.
+     - Bench: main reset in each cycle of a ring handshake.
+   * - 12
+     - A main reset during the acknowledge of a ring read returns cleared data with status OK.
+     - serious
+     - The response data and status registers are not cleared by the main reset and are held until the request falls. The minimum main reset of 64 cycles outlasts the ring side's acknowledge latency.
+     - Bench: main reset during the acknowledge of a ring read.
+   * - 13
+     - By the plan's own track density the M6 buses do not fit over pipe 3 (about 1,270 usable tracks below the band against 1,330 wires).
+     - serious
+     - The via stacks from M8 to the partition straps are narrowed to about 0.4 um, which leaves about 1,764 tracks below the band (75% use).
+     - Track count over pipe 3 from the top's grid, and top global routing (not yet run).
+   * - 14
+     - Drop records that arrive while the capture memories are cleared are lost uncounted or erased.
+     - serious
+     - No record is stored during the clearing, and those that arrive are counted as lost to clearing.
+     - Bench: records during the clearing counted as lost to clearing.
+
+2. Status
+=========
+
+The results of the covering tests and runs are kept in the README's results
+table and in the run records. A covering run marked as not yet run belongs to
+the routed and signed-off stages of the flow.

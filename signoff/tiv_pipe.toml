@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------
+# tiv_pipe.toml: sign-off configuration of the pipe partition
+# ----------------------------------------------------------------------
+
+include = "signoff/tiv_pipe.limits.toml"
+design  = "designs/tiv_pipe.json"
+
+[files]
+synth = "build/tiv_pipe/1_synth.v"
+def   = "build/tiv_pipe/3_place.def"
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tiv_pipe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tiv_pipe_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets, derived for revision B in the plan
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["hdr_*"]                 # 445 ps outside plus the top's buffer and wire
+modes     = ["func"]
+input_ns  = [0.0, 0.485]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["vdt_*"]                 # the partition keeps 120 ps
+modes     = ["func"]
+output_ns = [0.0, 0.741]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["cap_*"]                 # one-cycle bus to the east end
+modes     = ["func"]
+output_ns = [0.0, 0.700]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["mnt_*", "rst_n"]        # one-cycle bus from the east end
+modes     = ["func"]
+input_ns  = [0.0, 0.700]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["func", "shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"

@@ -1,0 +1,186 @@
+# ----------------------------------------------------------------------
+# Makefile: synthesis, layout and checks of both levels
+# ----------------------------------------------------------------------
+
+LEVEL        ?= tiv_pipe
+LEVELS       := tiv_pipe tiv
+THREADS      := 4
+BUILD        := build/$(LEVEL)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RTL_DIR      ?= rtl
+PYTHON       ?= python3
+
+export QT_QPA_PLATFORM := offscreen
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place views checks checks-fail floorplan-check floorplan-check-fails \
+        ci ci-flow ci-signoff equivalence-check early early-synth picture clean-level FORCE
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------
+# Design files
+# ----------------------------------------------------------------------
+
+# Every source under rtl/, the package first; synthesis builds what the
+# level's top reaches. RTL_DIR can point at another copy of rtl/.
+RTL_FILES    := $(RTL_DIR)/tiv_pkg.sv $(sort $(filter-out %/tiv_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
+CLOCKS       := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("designs/$(LEVEL).json"))["clocks"]))')
+RESETS       := $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/$(LEVEL).json")); print(" ".join(r["port"] + "=" + str(int(r["active"] == "high")) for r in [d["reset"]] + d.get("more_resets", [])))')
+
+# The top reads the partition's ports only and places its abstract.
+ifeq ($(LEVEL),tiv)
+BLACKBOXES   := tiv_pipe
+PARTITION    := build/tiv_pipe/views/tiv_pipe.lef build/tiv_pipe/views/tiv_pipe_slow.lib
+else
+BLACKBOXES   :=
+PARTITION    :=
+endif
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage reruns only when the content of an input changes: its stamp
+# holds the inputs' sums and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(LEVEL) $(THREADS) $(RTL_FILES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON      := flow/common.tcl flow/$(LEVEL)/settings.tcl
+CONSTRAINTS := constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc constraints/drivers.sdc
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+$(BUILD)/1_synth.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/$(LEVEL)/settings.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	$(synthesize)
+
+$(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v flow/$(LEVEL)/floorplan.tcl $(COMMON) $(CONSTRAINTS) $(PARTITION) FORCE
+	$(stamp)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
+	$(call layout,flow/$(LEVEL)/floorplan.tcl,2_1_floorplan)
+
+$(BUILD)/2_2_power_grid.stamp: $(BUILD)/2_1_floorplan.odb flow/$(LEVEL)/power_grid.tcl $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/2_2_power_grid.odb: $(BUILD)/2_2_power_grid.stamp
+	$(call layout,flow/$(LEVEL)/power_grid.tcl,2_2_power_grid)
+
+$(BUILD)/2_3_scan_swap.stamp: $(BUILD)/2_2_power_grid.odb flow/scan_swap.tcl $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/2_3_scan_swap.odb: $(BUILD)/2_3_scan_swap.stamp
+	$(call layout,flow/scan_swap.tcl,2_3_scan_swap)
+
+$(BUILD)/3_1_global_place.stamp: $(BUILD)/2_3_scan_swap.odb flow/global_place.tcl $(COMMON) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.stamp
+	$(call layout,flow/global_place.tcl,3_1_global_place)
+
+$(BUILD)/3_2_scan_stitch.stamp: $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_2_scan_stitch.stamp
+	$(call layout,flow/scan_stitch.tcl,3_2_scan_stitch)
+
+$(BUILD)/3_place.stamp: $(BUILD)/3_2_scan_stitch.odb flow/place.tcl $(COMMON) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
+	$(call layout,flow/place.tcl,3_place)
+	@cat $(BUILD)/3_place_slack.rpt
+
+$(BUILD)/views.stamp: $(BUILD)/3_place.odb flow/views.tcl $(COMMON) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_slow.lib $(BUILD)/views/$(LEVEL)_typical.lib \
+  $(BUILD)/views/$(LEVEL)_fast.lib &: $(BUILD)/views.stamp
+	$(call layout,flow/views.tcl,views_slow,CORNER=SS)
+	$(call layout,flow/views.tcl,views_typical,CORNER=TT)
+	$(call layout,flow/views.tcl,views_fast,CORNER=FF)
+
+# The top waits for the partition's placed views.
+build/tiv_pipe/views/%: FORCE
+	$(MAKE) --no-print-directory views LEVEL=tiv_pipe
+
+# Each stage also leaves a DEF beside its database.
+%.def: %.odb ;
+
+# ----------------------------------------------------------------------
+# Targets of a level
+# ----------------------------------------------------------------------
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_3_scan_swap.odb
+place:     $(BUILD)/3_place.odb
+views:     $(BUILD)/views/$(LEVEL).lef
+
+checks: $(BUILD)/3_place.odb
+	$(call layout,flow/checks.tcl,3_place_checks_func,CHECK_STAGE=3_place CHECK_MODE=func)
+	$(call layout,flow/checks.tcl,3_place_checks_shift,CHECK_STAGE=3_place CHECK_MODE=shift)
+	@cat $(BUILD)/3_place_checks_func.rpt $(BUILD)/3_place_checks_shift.rpt
+
+# The checks must reject the bad constraints under tests/cases, with
+# every fault that the case names.
+checks-fail: $(BUILD)/3_place.odb
+	@for case in tests/cases/checks_*.sdc; do \
+	  if $(TOOL_ENV) CHECK_STAGE=3_place CHECK_MODE=func CHECK_SDC=$$case $(LAYOUT_TOOL) -no_init -no_splash \
+	      -threads $(THREADS) -exit flow/checks.tcl > $(BUILD)/checks_case.log 2>&1; then \
+	    echo "checks passed the bad case $$case"; exit 1; fi; \
+	  sed -n 's/^# expect: //p' $$case | while read -r expected; do \
+	    grep -qF "FAIL  $$expected" $(BUILD)/3_place_checks_case.rpt \
+	      || { echo "checks missed '$$expected' in $$case"; exit 1; }; \
+	    echo "checks reject $$case: $$expected"; done || exit 1; done
+
+floorplan-check: $(BUILD)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(BUILD)/3_place.def \
+	  --settings flow/$(LEVEL)/settings.tcl --platform $(PLATFORM_DIR) $(addprefix --lef ,$(filter %.lef,$(PARTITION)))
+
+# The check must reject each bad case under tests/cases, with the fault
+# that the case names on its expect line.
+floorplan-check-fails:
+	@for case in tests/cases/floorplan_*.def; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  if $(PYTHON) scripts/check_floorplan.py --level tiv_pipe --def $$case \
+	      --settings flow/tiv_pipe/settings.tcl --platform $(PLATFORM_DIR) > $(BUILD)/floorplan_case.log; then \
+	    echo "floorplan check passed the bad case $$case"; exit 1; fi; \
+	  grep -qF "FAIL  $$expected" $(BUILD)/floorplan_case.log \
+	    || { echo "floorplan check missed '$$expected' in $$case"; exit 1; }; \
+	  echo "floorplan check rejects $$case: $$expected"; done
+
+equivalence-check: $(BUILD)/3_place.odb
+	$(equivalence)
+
+early: $(BUILD)/3_place.odb
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/3_place.def
+
+early-synth: $(BUILD)/1_synth.v $(PARTITION)
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/1_synth.v
+
+picture: $(BUILD)/3_place.odb
+	@mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/3_place.def PICTURE_LEFS="$(filter %.lef,$(PARTITION))" \
+	  PICTURE_RESOLUTION=0.1 PICTURE_PNG=doc/images/$(LEVEL)_place.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+clean-level:
+	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# The partition through placement, held to its constraints, placement,
+# supplies and floorplan targets.
+ci-flow:
+	$(MAKE) --no-print-directory checks checks-fail floorplan-check floorplan-check-fails LEVEL=tiv_pipe
+
+ci-signoff:
+	@for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+
+ci: ci-flow
+	$(MAKE) --no-print-directory equivalence-check early LEVEL=tiv_pipe
+	$(MAKE) --no-print-directory early-synth LEVEL=tiv
+	$(MAKE) --no-print-directory ci-signoff

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------
+# tiv_pipe_shift.sdc: pipe partition, scan shift mode
+# ----------------------------------------------------------------------
+
+# Times in ps, capacitance in fF.
+
+# ----------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The memory has a typical view only, so it gets the wider derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Shift holds the scan enable, so every scan flop loads its neighbour.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Loads and drivers
+# ----------------------------------------------------------------------
+
+set_load 5 [all_outputs]
+if {![info exists ::sdc_without_drivers]} {
+  source constraints/drivers.sdc
+}
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------
+# Port budgets, 40% of the period
+# ----------------------------------------------------------------------
+
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay  {*}$outside -max 4000 $inputs
+set_input_delay  {*}$outside -min 0    $inputs
+set_output_delay {*}$outside -max 4000 $outputs
+set_output_delay {*}$outside -min 0    $outputs

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------
+# place.tcl: placement with the chains, repair and legal placement
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+load_stage 3_2_scan_stitch
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+global_placement -timing_driven -incremental -density $place_density
+
+# The fan-out bound gives the scan enable and the resets a buffer tree.
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+repair_design
+repair_timing -setup
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max > $stage_dir/3_place_slack.rpt
+report_tns >> $stage_dir/3_place_slack.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $stage_dir/3_place_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+  -format full_clock_expanded > $stage_dir/3_place_worst.rpt
+
+# Paths between registers, apart from the port budgets
+report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 20 \
+  -format end > $stage_dir/3_place_internal.rpt
+report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 5 \
+  -fields {slew cap fanout} -format full_clock_expanded > $stage_dir/3_place_internal_worst.rpt
+report_design_area > $stage_dir/3_place_area.rpt
+
+save_stage 3_place
+write_verilog $stage_dir/3_place.v

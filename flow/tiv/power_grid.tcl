@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------
+# power_grid.tcl: rails, straps and via landings of the top
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+load_stage 2_1_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+
+# Rails and M5 straps serve the top's own rows; M8 and M9 carry the
+# supplies over the partitions, where no M6 or M7 strap runs. The M9
+# straps are the block's supply pins, fed from the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
+  -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
+  -offset $m8_strap_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
+  -offset $m9_strap_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -max_rows $m8_via_rows
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------
+
+# A narrow via stack lands on every partition M5 strap that an M8 strap
+# of its net crosses, so that each stack takes few M6 tracks.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells tiv_pipe
+add_pdn_connect -grid partition -layers {M5 M8} -max_rows $m8_via_rows
+
+# ----------------------------------------------------------------------
+# Capture SRAMs
+# ----------------------------------------------------------------------
+
+# The top's M5 straps pass over the SRAMs and meet their M4 stripes.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+save_stage 2_2_power_grid

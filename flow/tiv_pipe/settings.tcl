@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------
+# settings.tcl: layout settings of the pipe partition
+# ----------------------------------------------------------------------
+
+set partition_views     {}
+set partition_abstracts {}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Core from the netlist: cells as scan flops, taps and macros over the
+# core at the target utilization, in the planned 122 by 150 um shape.
+set target_utilization  0.53
+set utilization_band    {0.50 0.57}
+set core_aspect         1.23
+set core_margin         1.08
+set core_width_grid     0.432
+set core_height_grid    2.16
+
+set site                asap7sc7p5t
+set tap_cell            TAPCELL_ASAP7_75t_R
+set tap_distance        25
+set macro_row_halo      1.0
+
+# SRAM band
+set sram_pattern        *u_way*
+set sram_gap            8.0
+set sram_grid           2.16
+set revision_b_depth    32.0
+set capture_pin_span    17.0
+set capture_pin_margin  1.08
+set maintenance_floor   8.0
+
+# Pins
+set pin_layers_horizontal {M2 M4}
+set pin_layers_vertical   {M3 M5}
+set pin_groups {
+  clock       {clk rst_n}                                              bottom centre
+  header      {hdr_*}                                                  bottom column
+  verdict     {vdt_*}                                                  top    edge
+  capture     {cap_*}                                                  right  capture
+  maintenance {mnt_*}                                                  right  maintenance
+  scan        {scan_*}                                                 left   edge
+}
+set clock_pin_span      4.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set grid_pin_layer      M5
+set rail_width          0.018
+set rail_pitch          0.54
+set m4_strap_width      0.024
+set m4_strap_pitch      10.8
+set m4_strap_offset     5.544
+set m4_strap_spacing    5.352
+set m5_strap_width      0.12
+set m5_strap_pitch      5.4
+set m5_strap_offset     1.2
+set sram_strap_shift    1.35
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set routing_layers      M2-M5
+set clock_layers        M4-M5
+set supply_top_layer    M5
+set place_density       0.40
+
+# Scan: chains of each clock port, by location
+set scan_domains        {clk {0 1 2 3}}
+set scan_partition_chains {}
+set scan_band_height    5.4
+set scan_band_axis      y
+set scan_end_avoid      *.meta*
+set scan_port_buffer    BUFx2_ASAP7_75t_R
+set max_fanout          32

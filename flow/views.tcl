@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------
+# views.tcl: abstract and timing views of the placed partition
+# ----------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own, since a
+# session with several corners gives the fast view slow clock-to-output
+# times. The views leave out the port drivers, which the model would
+# otherwise count into every arc.
+set sdc_without_drivers 1
+
+source flow/common.tcl
+load_stage 3_place
+
+set names {SS slow TT typical FF fast}
+file mkdir $stage_dir/views
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $stage_dir/views/$level.lef
+}
+
+estimate_parasitics -placement
+set view ${level}_[dict get $names $corner]
+write_timing_model -library_name $view $stage_dir/views/$view.lib

@@ -397,7 +397,7 @@ configuration index return zero, and writes to it are ignored.
 
 Every pipe has the same configuration registers, each up to 128 bits. Bits
 not listed read as zero. ``N4`` is the number of IPv4 prefixes and ``N6``
-the number of IPv6 prefixes (8 and 2 in this release).
+the number of IPv6 prefixes (16 and 4 in this release).
 
 .. table:: Pipe configuration registers
 
@@ -545,11 +545,13 @@ output cycle that no forwarded flit or RETRY uses.
 8.3 Access and RETRY
 --------------------
 
-The node performs one access at a time. The ring side passes it to the main
+The node performs one access at a time, and is busy from the cycle in which
+it takes a request until the cycle in which that request's response leaves.
+The ring side passes the access to the main
 domain by a request and acknowledge handshake with held data, and the main
 side performs it on the register bus. A request is answered with RETRY when:
 
-* another access is in progress;
+* the node is busy with another access;
 * the main domain is in reset, as the ring side sees it through its own
   synchronizer;
 * the request was already pending on the main side when the main reset ended

@@ -30,6 +30,34 @@ module tiv_maintenance
 );
 
   // --------------------------------------------------------------------------
+  // Bus input registers
+  // --------------------------------------------------------------------------
+
+  // The bus crosses the top in one cycle and arrives late, so it goes
+  // straight into plain registers before any logic.
+  logic         arrived;
+  logic [1:0]   arrived_op;
+  logic [1:0]   arrived_way;
+  logic [7:0]   arrived_index;
+  logic [127:0] arrived_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrived <= 1'b0;
+    end
+    else begin
+      arrived <= mnt_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_op    <= mnt_op;
+    arrived_way   <= mnt_way;
+    arrived_index <= mnt_index;
+    arrived_data  <= mnt_data;
+  end
+
+  // --------------------------------------------------------------------------
   // Slot injection
   // --------------------------------------------------------------------------
 
@@ -50,7 +78,7 @@ module tiv_maintenance
       slot        <= '0;
     end
     else begin
-      pending     <= mnt_valid | (pending & ~take);
+      pending     <= arrived | (pending & ~take);
       clearing_r1 <= clearing;
       slot        <= {slot[7:2], take};
     end
@@ -74,24 +102,24 @@ module tiv_maintenance
 
   tiv_clock_gate u_hold_gate (
     .clk       (clk),
-    .enable    (mnt_valid | read_return),
+    .enable    (arrived | read_return),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );
 
-  // The bank is selected by the registered read flag, so that the arriving
-  // mnt_valid only opens the gate and never drives the 140 data selects.
+  // The bank is selected by the registered read flag, so that an arriving
+  // operation only opens the gate and never drives the 140 data selects.
   // An operation never arrives in its own read cycle.
   always_ff @(posedge hold_clk) begin
     if (read_return) begin
       data <= op[1] ? config_read_data : binding_read_data;
     end
     else begin
-      op    <= mnt_op;
-      way   <= mnt_way;
-      index <= mnt_index;
-      data  <= mnt_data;
+      op    <= arrived_op;
+      way   <= arrived_way;
+      index <= arrived_index;
+      data  <= arrived_data;
     end
   end
 

@@ -3,8 +3,8 @@
 // ============================================================================
 
 module tiv_martian #(
-  parameter int IPV4_PREFIXES = 8,
-  parameter int IPV6_PREFIXES = 2
+  parameter int IPV4_PREFIXES = 16,
+  parameter int IPV6_PREFIXES = 4
 ) (
   input  logic                                clk_r3,
   input  logic                                clk_r4,

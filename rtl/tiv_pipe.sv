@@ -5,8 +5,8 @@
 module tiv_pipe
   import tiv_pkg::*;
 #(
-  parameter int IPV4_PREFIXES = 8,
-  parameter int IPV6_PREFIXES = 2
+  parameter int IPV4_PREFIXES = 16,
+  parameter int IPV6_PREFIXES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -161,17 +161,35 @@ module tiv_rate_limiter
 
     assign taken = take[reason] & enable[reason];
 
-    // Empty after reset
+    // Both next values are registered, and the winner's take only picks
+    // one of them in the next cycle. The take arrives late, at the end of
+    // the arbitration, so it must not select 24 bits in its own cycle.
+    logic [23:0] open_sum;
+    logic [23:0] taken_sum;
+    logic        open_filled;
+    logic        taken_filled;
+    logic        taken_last;
+
     always_ff @(posedge clk) begin
       if (reset_local) begin
-        bucket <= '0;
+        open_sum     <= '0;
+        taken_sum    <= '0;
+        open_filled  <= 1'b0;
+        taken_filled <= 1'b0;
+        taken_last   <= 1'b0;
       end
       else begin
-        bucket <= taken ? next_taken : next_open;
+        open_sum     <= next_open;
+        taken_sum    <= next_taken;
+        open_filled  <= next_open[23:8] != 16'd0;
+        taken_filled <= next_taken[23:8] != 16'd0;
+        taken_last   <= taken;
       end
     end
 
-    assign filled[reason] = bucket[23:8] != 16'd0;
+    // Empty after reset
+    assign bucket         = taken_last ? taken_sum : open_sum;
+    assign filled[reason] = taken_last ? taken_filled : open_filled;
   end
 
   assign pass = ~enable | filled;

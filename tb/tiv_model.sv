@@ -10,8 +10,8 @@ package tiv_model_pkg;
   // Types and sizes
   // --------------------------------------------------------------------------
 
-  localparam int PREFIXES4 = 8;
-  localparam int PREFIXES6 = 2;
+  localparam int PREFIXES4 = 16;
+  localparam int PREFIXES6 = 4;
   localparam int ENTRIES   = 256;
 
   typedef bit [WINDOW_BITS-1:0] window_t;
@@ -433,10 +433,8 @@ package tiv_model_pkg;
           last_hit = 1'b1;
           reads++;
         end
-        else begin
-          last_id  = -2;
+        else
           last_hit = 1'b0;
-        end
         popped = 1'b1;
       end
       else if (winner >= 0) begin
@@ -475,6 +473,8 @@ package tiv_model_pkg;
     capture_track tracks [$];
     bit           pop_pending;
     longint       pop_open;
+    bit           previous_winner;
+    bit           pop_branched;
     int           uncertain;
     string        notes [$];
 
@@ -507,9 +507,11 @@ package tiv_model_pkg;
       next_id = 0;
       tracks.delete();
       tracks.push_back(track);
-      pop_pending = 1'b0;
-      pop_open    = 0;
-      uncertain   = 0;
+      pop_pending     = 1'b0;
+      pop_open        = 0;
+      previous_winner = 1'b0;
+      pop_branched    = 1'b0;
+      uncertain       = 0;
     endfunction
 
     function bit clearing(longint cycle);
@@ -608,8 +610,9 @@ package tiv_model_pkg;
 
     // A software read, requested in cycle open, lands in some later cycle
     function void pop_request(longint open);
-      pop_pending = 1'b1;
-      pop_open    = open;
+      pop_pending  = 1'b1;
+      pop_open     = open;
+      pop_branched = 1'b0;
       foreach (tracks[i])
         tracks[i].popped = 1'b0;
     endfunction
@@ -638,10 +641,15 @@ package tiv_model_pkg;
       pop_pending = 1'b0;
     endfunction
 
+    // A read in a cycle without a record, after a cycle without one, ends
+    // in the same state as a read one cycle earlier, so it is not branched
     function void step_tracks(longint cycle, int winner_id, bit [4:0] reason);
       capture_track next [$];
       bit           seen [longint];
-      bit           branch = pop_pending && cycle >= pop_open;
+      bit           branch = pop_pending && cycle >= pop_open &&
+                             (!pop_branched || winner_id >= 0 || previous_winner);
+      previous_winner = winner_id >= 0;
+      pop_branched   |= branch;
       foreach (tracks[i]) begin
         if (branch && !tracks[i].popped) begin
           capture_track other = tracks[i].copy();
@@ -680,10 +688,8 @@ package tiv_model_pkg;
       else if (address == ADDR_CAP_STORED)
         value = 32'(track.stored);
       else if (address >= ADDR_CAP_RECORD && address < ADDR_CAP_RECORD + 12) begin
-        if (track.last_id == -1)
+        if (track.last_id < 0)
           value = '0;
-        else if (track.last_id == -2)
-          known = 1'b0;
         else
           value = record_word(track.last_id, address - ADDR_CAP_RECORD, timestamp_offset);
       end
@@ -761,7 +767,6 @@ package tiv_model_pkg;
     bit        overrun;
     bit [31:0] wdata [4];
     bit [31:0] rdata [4];
-    bit        rdata_known;
     bit [31:0] rate_words [REASONS + 1];
     bit [31:0] rate_enable;
 
@@ -776,7 +781,6 @@ package tiv_model_pkg;
       command_way   = '0;
       command_index = '0;
       overrun       = 1'b0;
-      rdata_known   = 1'b1;
       rate_enable   = '0;
       for (int i = 0; i < 4; i++) begin
         wdata[i] = '0;

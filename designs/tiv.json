@@ -77,7 +77,8 @@
       "+test=reset_main +seed=8",
       "+test=reset_ring +seed=9",
       "+test=reset_both +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=prefixes +seed=12"
     ],
     "seconds": 25,
     "timescale": "1ns/1ps"

@@ -60,11 +60,12 @@
       "+test=headers +seed=2",
       "+test=antispoof +seed=3",
       "+test=config +seed=4",
-      "+test=capture +seed=5",
+      "+test=capture_flood +seed=6",
       "+test=reset_main +seed=8",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=prefixes +seed=12"
     ],
-    "seconds": 15,
+    "seconds": 20,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

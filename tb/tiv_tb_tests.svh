@@ -335,6 +335,52 @@
     endtask
 
     // ------------------------------------------------------------------------
+    // Prefix lengths: each prefix through many lengths, every bit flipped
+    // ------------------------------------------------------------------------
+
+    static task test_prefixes();
+      bit [31:0]  value4 [PREFIXES4];
+      bit [127:0] value6 [PREFIXES6];
+      for (int i = 0; i < PREFIXES4; i++)
+        value4[i] = stimulus::plain_address4(rng);
+      for (int j = 0; j < PREFIXES6; j++) begin
+        value6[j] = stimulus::plain_address6(rng);
+        config_write(4'hF, CONFIG_PREFIX6_VALUE + 8'(j), value6[j]);
+      end
+      for (int round = 0; round < 12; round++) begin
+        for (int i = 0; i < PREFIXES4; i++) begin
+          int length = (round == 11) ? 32 + 2 * i : (3 * round + 3 * i) % 34;
+          config_write(4'hF, CONFIG_PREFIX4_BASE + 8'(i),
+                       {88'd0, 2'b11, 6'(length), value4[i]});
+        end
+        for (int j = 0; j < PREFIXES6; j++) begin
+          int length = (round == 11) ? 128 + 40 * j : (11 * round + 5 * j) % 130;
+          config_write(4'hF, CONFIG_PREFIX6_CTRL + 8'(j), {118'd0, 2'b11, 8'(length)});
+        end
+        for (int i = 0; i < PREFIXES4; i++)
+          for (int flip = -1; flip < 32; flip++) begin
+            bit [31:0] address = value4[i];
+            if (flip >= 0)
+              address[flip] = ~address[flip];
+            for (int side = 0; side < 2; side++)
+              for (int p = 0; p < 4; p++)
+                martian_case(p, 1'b0, side == 0, {96'd0, address});
+          end
+        for (int j = 0; j < PREFIXES6; j++)
+          for (int flip = -1; flip < 128; flip++) begin
+            bit [127:0] address = value6[j];
+            if (flip >= 0)
+              address[flip] = ~address[flip];
+            for (int side = 0; side < 2; side++)
+              for (int p = 0; p < 4; p++)
+                martian_case(p, 1'b1, side == 0, address);
+          end
+        wait_queues();
+      end
+      wait_cycles(20);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Anti-spoof: bindings, hash, hits, ports, rewrite, delete, slot order
     // ------------------------------------------------------------------------
 
@@ -434,6 +480,47 @@
       wait_queues();
       settle();
 
+      // A word of ones in every way, read back from every pipe
+      settle();
+      for (int way = 0; way < 4; way++) begin
+        index = 8'hA5 ^ 8'(way);
+        operation(OP_BINDING_WRITE, 4'hF, 2'(way), index, '1);
+        for (int p = 0; p < 4; p++)
+          binding_read(p, way, index);
+        operation(OP_BINDING_WRITE, 4'hF, 2'(way), index, '0);
+      end
+
+      // Bindings at one index and at each index one bit away, in every way,
+      // so that an address bit that aliased two words would lose a binding
+      for (int way = 0; way < 4; way++) begin
+        bit [7:0] base = 8'(rng.next());
+        for (int b = -1; b < 8; b++) begin
+          bound_t spot;
+          index       = (b < 0) ? base : base ^ 8'(1 << b);
+          spot.family = 1'b0;
+          spot.vni    = 24'(rng.next());
+          spot.source = source_for(way, index, 1'b0, spot.vni);
+          spot.port   = 6'(b + 10);
+          spot.pipes  = 4'hF;
+          word        = pipes[0].ways[way][index];
+          word[63:0]  = make_binding(1'b1, 1'b0, spot.port, spot.vni, spot.source[31:0]);
+          operation(OP_BINDING_WRITE, 4'hF, 2'(way), index, word);
+          bound.push_back(spot);
+        end
+      end
+      for (int i = bound.size() - 36; i < bound.size(); i++)
+        for (int p = 0; p < 4; p++) begin
+          header_spec_t spec = stimulus::clean_spec(rng, 1'b0);
+          spec.vni    = bound[i].vni;
+          spec.source = bound[i].source;
+          spec.port   = bound[i].port;
+          push_spec(p, spec);
+        end
+      wait_queues();
+      lanes(4'hF, MODE_FULL, PROFILE_SPOOF);
+      wait_cycles(100);
+      settle();
+
       // Move a binding to other ports, delete it and add it back, in its own
       // word, with lookups on either side of each slot; the new port shares
       // no bit with the old one, so a write that merged the words would show
@@ -522,8 +609,22 @@
         end
       end
 
-      // Every register with nonzero contents, read back from every pipe;
-      // the prefixes match only single addresses
+      // Every register bit set, then random contents, read back from every
+      // pipe; the prefixes match only single addresses
+      for (int i = 0; i < PREFIXES4; i++)
+        config_write(4'hF, CONFIG_PREFIX4_BASE + 8'(i), '1);
+      for (int j = 0; j < PREFIXES6; j++) begin
+        config_write(4'hF, CONFIG_PREFIX6_VALUE + 8'(j), '1);
+        config_write(4'hF, CONFIG_PREFIX6_CTRL + 8'(j), '1);
+      end
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < PREFIXES4; i++)
+          config_read(4'(1 << p), CONFIG_PREFIX4_BASE + 8'(i), 1'b0, 2);
+        for (int j = 0; j < PREFIXES6; j++) begin
+          config_read(4'(1 << p), CONFIG_PREFIX6_VALUE + 8'(j));
+          config_read(4'(1 << p), CONFIG_PREFIX6_CTRL + 8'(j), 1'b0, 1);
+        end
+      end
       for (int i = 0; i < PREFIXES4; i++)
         config_write(4'hF, CONFIG_PREFIX4_BASE + 8'(i),
                      {88'd0, 2'b11, 6'(rng.range(32, 63)), rng.next()[31:0]});
@@ -1258,6 +1359,7 @@
       case (test_name)
         "workload":      test_workload();
         "headers":       test_headers();
+      "prefixes":      test_prefixes();
         "antispoof":     test_antispoof();
         "config":        test_config();
         "capture":       test_capture();

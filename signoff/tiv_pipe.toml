@@ -62,6 +62,15 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["hdr_meta[75]", "hdr_meta[76]", "hdr_meta[77]", "hdr_meta[78]", "hdr_meta[79]", "hdr_meta[80]", "hdr_meta[81]", "hdr_meta[82]", "hdr_meta[83]", "hdr_meta[84]", "hdr_meta[85]", "hdr_meta[86]", "hdr_meta[87]", "hdr_meta[88]", "hdr_meta[89]", "hdr_meta[90]", "hdr_meta[91]", "hdr_meta[92]", "hdr_meta[93]", "hdr_meta[94]", "hdr_meta[95]"]
+reason = "reserved metadata bits, which the specification says are ignored"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
@@ -69,4 +78,4 @@ load_ff    = 5.0
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and chains stitched after placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"

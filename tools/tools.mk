@@ -6,7 +6,7 @@ SYNTHESIS_TOOL   := gatesyn
 LAYOUT_TOOL      := laypnr
 EQUIVALENCE_TOOL := eqcheck
 
-TOOL_ENV = LEVEL=$(LEVEL) STAGE_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+TOOL_ENV = LEVEL=$(LEVEL) BUILD_ROOT=$(BUILD_ROOT) STAGE_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -91,3 +91,15 @@ tools-check:
 	@$(SYNTHESIS_TOOL) --version
 	@$(LAYOUT_TOOL) -version
 	@$(EQUIVALENCE_TOOL) --version
+
+# ----------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------
+
+SIMULATION_TOOL := poppy
+
+# $(call simulate,FILE_LIST,TOP,LOG[,PLUSARGS])
+define simulate
+	timeout 900 $(SIMULATION_TOOL) sim -f $(1) --top $(2) --threads $(THREADS) --seed 1 $(4) \
+	  > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+endef

@@ -5,7 +5,8 @@
 LEVEL        ?= tiv_pipe
 LEVELS       := tiv_pipe tiv
 THREADS      := 4
-BUILD        := build/$(LEVEL)
+BUILD_ROOT   ?= build
+BUILD        := $(BUILD_ROOT)/$(LEVEL)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_DIR      ?= rtl
 PYTHON       ?= python3
@@ -14,7 +15,7 @@ export QT_QPA_PLATFORM := offscreen
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place views checks checks-fail floorplan-check floorplan-check-fails \
+.PHONY: synth floorplan place cts global-route route gds views layout checks checks-fail floorplan-check floorplan-check-fails \
         ci ci-flow ci-signoff equivalence-check early early-synth picture clean-level FORCE
 .DELETE_ON_ERROR:
 
@@ -31,10 +32,14 @@ RESETS       := $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/$
 # The top reads the partition's ports only and places its abstract.
 ifeq ($(LEVEL),tiv)
 BLACKBOXES   := tiv_pipe
-PARTITION    := build/tiv_pipe/views/tiv_pipe.lef build/tiv_pipe/views/tiv_pipe_slow.lib
+PARTITION    := $(BUILD_ROOT)/tiv_pipe/views/tiv_pipe.lef $(BUILD_ROOT)/tiv_pipe/views/tiv_pipe_slow.lib
+PARTITION_FAST := $(BUILD_ROOT)/tiv_pipe/views/tiv_pipe_fast.lib
+PARTITION_GDS  := $(BUILD_ROOT)/tiv_pipe/6_final.gds
 else
 BLACKBOXES   :=
 PARTITION    :=
+PARTITION_FAST :=
+PARTITION_GDS  :=
 endif
 
 # ----------------------------------------------------------------------
@@ -92,7 +97,69 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 	$(call layout,flow/place.tcl,3_place)
 	@cat $(BUILD)/3_place_slack.rpt
 
-$(BUILD)/views.stamp: $(BUILD)/3_place.odb flow/views.tcl $(COMMON) $(CONSTRAINTS) FORCE
+$(BUILD)/4_1_clock_tree.stamp: $(BUILD)/3_place.odb flow/$(LEVEL)/clock_tree.tcl $(COMMON) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD)/4_1_clock_tree.odb: $(BUILD)/4_1_clock_tree.stamp
+	$(call layout,flow/$(LEVEL)/clock_tree.tcl,4_1_clock_tree)
+	@cat $(BUILD)/4_1_clock_tree.rpt
+
+$(BUILD)/4_2_clock_repair.stamp: $(BUILD)/4_1_clock_tree.odb flow/clock_repair.tcl $(COMMON) $(CONSTRAINTS) \
+  $(PARTITION_FAST) FORCE
+	$(stamp)
+$(BUILD)/4_2_clock_repair.odb: $(BUILD)/4_2_clock_repair.stamp
+	$(call layout,flow/clock_repair.tcl,4_2_clock_repair)
+	@cat $(BUILD)/4_2_clock_repair_timing.rpt
+
+$(BUILD)/5_1_global_route.stamp: $(BUILD)/4_2_clock_repair.odb flow/global_route.tcl $(COMMON) $(CONSTRAINTS) \
+  $(PARTITION_FAST) FORCE
+	$(stamp)
+$(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
+	$(call layout,flow/global_route.tcl,5_1_global_route)
+	@grep -h 'GRT-90\(11\|12\)' $(BUILD)/5_1_global_route.log || true
+	@cat $(BUILD)/5_1_global_route_timing.rpt
+
+$(BUILD)/5_2_route.stamp: $(BUILD)/5_1_global_route.odb flow/route.tcl $(COMMON) $(CONSTRAINTS) $(PARTITION_FAST) FORCE
+	$(stamp)
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
+	$(call layout,flow/route.tcl,5_2_route)
+	@grep -h 'DRT-9910' $(BUILD)/5_2_route.log || true
+
+$(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb flow/eco.tcl $(COMMON) $(CONSTRAINTS) $(PARTITION_FAST) FORCE
+	$(stamp)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
+	$(call layout,flow/eco.tcl,5_3_eco)
+	@cat $(BUILD)/5_3_eco_before_timing.rpt
+	@grep -h 'eco:\|DRT-9910' $(BUILD)/5_3_eco.log || true
+
+$(BUILD)/5_4_fill.stamp: $(BUILD)/5_3_eco.odb flow/fill.tcl $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/5_4_fill.odb: $(BUILD)/5_4_fill.stamp
+	$(call layout,flow/fill.tcl,5_4_fill)
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_4_fill.odb flow/final.tcl $(COMMON) $(CONSTRAINTS) $(PARTITION_FAST) FORCE
+	$(stamp)
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	$(call layout,flow/final.tcl,6_final)
+	@cat $(BUILD)/6_final_timing.rpt
+
+# The GDS keeps every cell as an instance of its own layout; the SRAMs
+# have none and stay black boxes.
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(filter %.lef,$(PARTITION))
+GDS_CELLS = $(PARTITION_GDS) $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/6_final_gds.stamp: $(BUILD)/6_final.odb flow/gds_merge.py $(GDS_LEFS) $(GDS_CELLS) FORCE
+	$(stamp)
+$(BUILD)/6_final.gds: $(BUILD)/6_final_gds.stamp
+	$(PYTHON) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(BUILD)/6_final.def \
+	  --top $(LEVEL) $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --allow-empty 'fakeram_.*' --out $@ > $(BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
+	@tail -1 $(BUILD)/6_final_gds.log
+
+# Views of the routed partition, each corner in a session of its own
+$(BUILD)/views.stamp: $(BUILD)/6_final.odb flow/views.tcl $(COMMON) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_slow.lib $(BUILD)/views/$(LEVEL)_typical.lib \
   $(BUILD)/views/$(LEVEL)_fast.lib &: $(BUILD)/views.stamp
@@ -100,9 +167,13 @@ $(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_slow.lib $(BUILD)/views/$(LE
 	$(call layout,flow/views.tcl,views_typical,CORNER=TT)
 	$(call layout,flow/views.tcl,views_fast,CORNER=FF)
 
-# The top waits for the partition's placed views.
-build/tiv_pipe/views/%: FORCE
+# The top waits for the partition's routed views and GDS.
+ifeq ($(LEVEL),tiv)
+$(BUILD_ROOT)/tiv_pipe/views/%: FORCE
 	$(MAKE) --no-print-directory views LEVEL=tiv_pipe
+$(BUILD_ROOT)/tiv_pipe/6_final.gds: FORCE
+	$(MAKE) --no-print-directory gds LEVEL=tiv_pipe
+endif
 
 # Each stage also leaves a DEF beside its database.
 %.def: %.odb ;
@@ -111,10 +182,19 @@ build/tiv_pipe/views/%: FORCE
 # Targets of a level
 # ----------------------------------------------------------------------
 
-synth:     $(BUILD)/1_synth.v
-floorplan: $(BUILD)/2_3_scan_swap.odb
-place:     $(BUILD)/3_place.odb
-views:     $(BUILD)/views/$(LEVEL).lef
+synth:        $(BUILD)/1_synth.v
+floorplan:    $(BUILD)/2_3_scan_swap.odb
+place:        $(BUILD)/3_place.odb
+cts:          $(BUILD)/4_2_clock_repair.odb
+global-route: $(BUILD)/5_1_global_route.odb
+route:        $(BUILD)/6_final.odb
+gds:          $(BUILD)/6_final.gds
+views:        $(BUILD)/views/$(LEVEL).lef
+
+# Both levels to GDS, the partition first
+layout:
+	$(MAKE) --no-print-directory gds views LEVEL=tiv_pipe
+	$(MAKE) --no-print-directory gds LEVEL=tiv
 
 checks: $(BUILD)/3_place.odb
 	$(call layout,flow/checks.tcl,3_place_checks_func,CHECK_STAGE=3_place CHECK_MODE=func)
@@ -178,9 +258,15 @@ ci-flow:
 	$(MAKE) --no-print-directory checks checks-fail floorplan-check floorplan-check-fails LEVEL=tiv_pipe
 
 ci-signoff:
-	@for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+	@for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 8 || exit 1; done
 
 ci: ci-flow
 	$(MAKE) --no-print-directory equivalence-check early LEVEL=tiv_pipe
 	$(MAKE) --no-print-directory early-synth LEVEL=tiv
 	$(MAKE) --no-print-directory ci-signoff
+
+# ----------------------------------------------------------------------
+# The project's own sign-off checks
+# ----------------------------------------------------------------------
+
+include scripts/signoff.mk

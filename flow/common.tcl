@@ -20,19 +20,40 @@ set corner SS
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
+set build_root   [file dirname $stage_dir]
+set corner_names {SS slow TT typical FF fast}
 
-proc read_libraries {} {
-  global nldm corner
+proc library_files {corner} {
+  global nldm build_root
+  set files {}
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
       set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-      read_liberty $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
+      lappend files $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
     }
-    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  read_liberty $nldm/fakeram_256x128.lib
-  foreach view $::partition_views {
-    read_liberty $view
+  lappend files $nldm/fakeram_256x128.lib
+  foreach name $::partition_names {
+    lappend files $build_root/$name/views/${name}_[dict get $::corner_names $corner].lib
+  }
+  return $files
+}
+
+proc read_libraries {} {
+  foreach file [library_files $::corner] {
+    read_liberty $file
+  }
+}
+
+# Slow and fast corners in one session, for repair once the tree stands.
+# The memory has one view, which serves both.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach {name corner} {slow SS fast FF} {
+    foreach file [library_files $corner] {
+      read_liberty -corner $name $file
+    }
   }
 }
 
@@ -43,8 +64,8 @@ proc read_physical {} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $platform/lef/fakeram_256x128.lef
-  foreach abstract $::partition_abstracts {
-    read_lef $abstract
+  foreach name $::partition_names {
+    read_lef $::build_root/$name/views/$name.lef
   }
 }
 
@@ -52,13 +73,26 @@ proc read_physical {} {
 # Checkpoints
 # ----------------------------------------------------------------------
 
-proc load_stage {name} {
+proc load_stage {name {corners single}} {
   global stage_dir level platform
-  read_libraries
+  if {$corners eq "both"} {
+    read_corner_libraries
+  } else {
+    read_libraries
+  }
   read_db $stage_dir/$name.odb
-  read_sdc constraints/${level}_func.sdc
   source $platform/setRC.tcl
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
   set_dont_use $::dont_use_cells
+
+  # Once the tree stands, the port budgets follow the mean clock arrival,
+  # which the constraints measure on the parasitics present when read.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  read_sdc constraints/${level}_func.sdc
 }
 
 proc save_stage {name} {
@@ -89,4 +123,69 @@ proc microns {dbu} {
 
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Slew, capacitance and fan-out. The scan enable is held by case analysis
+# in the functional mode, so its nets carry no transition and repair
+# passes them by, while sign-off still holds their pins to the slew limit.
+# The repair runs with that hold lifted.
+proc repair_electrical {} {
+  set enable [get_ports scan_en]
+  unset_case_analysis $enable
+  repair_design
+  set_case_analysis 0 $enable
+}
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# Setup and hold of each corner in the session, the worst paths of each,
+# area and cell count, into STAGE_timing.rpt and STAGE_paths.rpt.
+proc report_stage {name} {
+  global stage_dir
+  set summary [open $stage_dir/${name}_timing.rpt w]
+  puts $summary [format "%-8s %-6s %10s %12s" corner check "WNS (ps)" "TNS (ps)"]
+  foreach scene [sta::scenes] {
+    foreach {side check} {max setup min hold} {
+      puts $summary [format "%-8s %-6s %10.1f %12.1f" [$scene name] $check \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  set block [ord::get_db_block]
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} {
+      incr cells
+    }
+  }
+  puts $summary [format "%-15s %d" "instances" $cells]
+  close $summary
+  report_design_area >> $stage_dir/${name}_timing.rpt
+
+  set paths $stage_dir/${name}_paths.rpt
+  report_checks -path_delay max -group_path_count 20 -format end > $paths
+  report_checks -path_delay min -group_path_count 20 -format end >> $paths
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} \
+    -format full_clock_expanded >> $paths
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} \
+    -format full_clock_expanded >> $paths
+  set enable [get_ports scan_en]
+  unset_case_analysis $enable
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
+  set_case_analysis 0 $enable
+
+  # Latency and skew of each corner apart, since a report over several
+  # corners pairs the fast corner's early arrivals with the slow's late.
+  set clocks $stage_dir/${name}_clock.rpt
+  close [open $clocks w]
+  foreach scene [sta::scenes] {
+    report_clock_latency -scenes [$scene name] -digits 1 >> $clocks
+    report_clock_skew -scenes [$scene name] -digits 1 >> $clocks
+  }
 }

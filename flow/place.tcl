@@ -12,7 +12,7 @@ global_placement -timing_driven -incremental -density $place_density
 # The fan-out bound gives the scan enable and the resets a buffer tree.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_electrical
 repair_timing -setup
 
 detailed_placement

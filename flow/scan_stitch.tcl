@@ -182,7 +182,9 @@ dict for {port chains} $scan_domains {
     if {$chain in $scan_partition_chains} {
       foreach partition $partitions {
         set scan_input [$partition findITerm scan_in\[$chain\]]
+        set old_net [$scan_input getNet]
         $scan_input disconnect
+        if {$old_net ne "NULL"} { sweep $old_net }
         $scan_input connect $previous
         set scan_output [$partition findITerm scan_out\[$chain\]]
         set old_net [$scan_output getNet]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# views.tcl: abstract and timing views of the placed partition
+# views.tcl: abstract and timing views of the routed partition
 # ----------------------------------------------------------------------
 
 # Each corner's timing view is written in a session of its own, since a
@@ -7,9 +7,10 @@
 # times. The views leave out the port drivers, which the model would
 # otherwise count into every arc.
 set sdc_without_drivers 1
+set clock_tree_built    1
 
 source flow/common.tcl
-load_stage 3_place
+load_stage 6_final
 
 set names {SS slow TT typical FF fast}
 file mkdir $stage_dir/views
@@ -17,6 +18,6 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/views/$level.lef
 }
 
-estimate_parasitics -placement
+read_spef $stage_dir/6_final.spef
 set view ${level}_[dict get $names $corner]
 write_timing_model -library_name $view $stage_dir/views/$view.lib

@@ -118,6 +118,38 @@ foreach {pattern index height} $channel_stages {
 }
 
 # ----------------------------------------------------------------------
+# Capture registers
+# ----------------------------------------------------------------------
+
+# The capture registers of the four pipes are held in a box on the west
+# side of the east region, as tall as the bands that the capture buses
+# keep to, so that each bus bit meets its register near its own height.
+# Left free, the placer put those of pipes 0 to 2 over pipe 3, where the
+# north strip alone carries horizontal wires, and global routing
+# overflowed; a short box level with the pins drew every bus into its
+# lower corner.
+foreach {pattern width low high} $capture_stages {
+  set left   [snap_up [expr {$east_left + $macro_row_halo}] $site_width]
+  set bottom [snap_down $low $site_height]
+  set height [expr {[snap_up $high $site_height] - $bottom}]
+  set region [odb::dbRegion_create $block capture]
+  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu [expr {$left + $width}]] \
+    [dbu [expr {$bottom + $height}]]
+  set group [odb::dbGroup_create $region capture]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no instance matches the capture registers $pattern"
+  }
+  puts "the capture box holds $members cells of $pattern"
+}
+
+# ----------------------------------------------------------------------
 # Revision-B band
 # ----------------------------------------------------------------------
 
@@ -140,6 +172,87 @@ tapcell \
   -endcap_master  $tap_cell \
   -halo_width_x   $macro_row_halo \
   -halo_width_y   $macro_row_halo
+
+# ----------------------------------------------------------------------
+# Capture bus repeaters
+# ----------------------------------------------------------------------
+
+# The capture bus of each pipe west of pipe 3 gets one repeater in every
+# channel on its way east, so that it crosses each partition as one M6
+# wire. Each pipe's bus keeps to a band of heights of its own, bit by bit
+# in the order of its pins. The repeaters and the wires between them are
+# held; the last wire, into the capture registers, is left to repair.
+# Left to repair alone, the buses were buffered in the port strips and ran
+# east along the north strip over pipe 3, which overflowed.
+set repeater       [$db findMaster $bus_repeater]
+set repeater_width [microns [$repeater getWidth]]
+set tap_width      [microns [[$db findMaster $tap_cell] getWidth]]
+
+# Orientation of the rows by height
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+# Next free place in each row of each channel, from its west end
+set next_free [dict create]
+proc repeater_place {channel y} {
+  global spans macro_row_halo tap_width site_width site_height next_free row_orients repeater_width
+  set left  [expr {[lindex $spans $channel 1] + $macro_row_halo + $tap_width}]
+  set right [expr {[lindex $spans [expr {$channel + 1}] 0] - $macro_row_halo - $tap_width}]
+  set row   [expr {int($y / $site_height)}]
+  set key   $channel,$row
+  set x     [expr {[dict exists $next_free $key] ? [dict get $next_free $key] : [snap_up $left $site_width]}]
+  if {$x + $repeater_width > $right} {
+    error "channel $channel has no room for another repeater in row $row"
+  }
+  dict set next_free $key [snap_up [expr {$x + $repeater_width}] $site_width]
+  set row_y [dbu [expr {$row * $site_height}]]
+  return [list [dbu $x] $row_y [dict get $row_orients $row_y]]
+}
+
+set repeaters 0
+foreach inst [lrange $partitions 0 end-1] index [lsearch -all [lrepeat [expr {$partition_count - 1}] x] x] {
+  lassign [lrange $bus_bands [expr {2 * $index}] [expr {2 * $index + 1}]] low high
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $bus_pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pins [list [lindex [$iterm getAvgXY] 2] $iterm]
+    }
+  }
+  set pins  [lsort -integer -index 0 $pins]
+  set count [llength $pins]
+  foreach entry $pins bit [lsearch -all $pins *] {
+    set iterm [lindex $entry 1]
+    set net   [$iterm getNet]
+    set y     [expr {$low + ($bit + 0.5) * ($high - $low) / $count}]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} { lappend loads $load }
+    }
+    foreach load $loads { $load disconnect }
+
+    set previous  $net
+    set held_nets {}
+    for {set crossing $index} {$crossing < $partition_count - 1} {incr crossing} {
+      lappend held_nets $previous
+      set name capture_repeater_${index}_${bit}_$crossing
+      set buffer [odb::dbInst_create $block $repeater $name]
+      lassign [repeater_place $crossing $y] x row_y orient
+      $buffer setOrient $orient
+      $buffer setLocation $x $row_y
+      $buffer setPlacementStatus FIRM
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block ${name}_out]
+      [$buffer findITerm Y] connect $previous
+      $buffer setDoNotTouch 1
+      incr repeaters
+    }
+    foreach load $loads { $load connect $previous }
+    foreach held $held_nets { $held setDoNotTouch 1 }
+  }
+}
+puts "capture buses: $repeaters repeaters in the channels"
 
 # ----------------------------------------------------------------------
 # Pins

@@ -50,4 +50,34 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# ----------------------------------------------------------------------
+# Pins clear of the M5 straps
+# ----------------------------------------------------------------------
+
+# The core reaches the die's edge, and so do the M5 straps. Lane pins put
+# on their tracks before the grid stood shorted to them, so the pins are
+# placed again with the straps' spans at the north and south edges closed.
+set block   [ord::get_db_block]
+set die     [$block getDieArea]
+set m5      [[ord::get_db_tech] findLayer M5]
+set closed  {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5} continue
+      set span [format "%.3f-%.3f" [expr {[microns [$box xMin]] - $pin_strap_clearance}] \
+        [expr {[microns [$box xMax]] + $pin_strap_clearance}]]
+      if {[$box yMin] <= [$die yMin]} { lappend closed -exclude bottom:$span }
+      if {[$box yMax] >= [$die yMax]} { lappend closed -exclude top:$span }
+    }
+  }
+}
+
+place_pins \
+  -hor_layers $pin_layers_horizontal \
+  -ver_layers $pin_layers_vertical \
+  -corner_avoidance 1.0 \
+  {*}$closed
+
 save_stage 2_2_power_grid

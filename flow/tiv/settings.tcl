@@ -2,8 +2,7 @@
 # settings.tcl: layout settings of the top level
 # ----------------------------------------------------------------------
 
-set partition_views     {build/tiv_pipe/views/tiv_pipe_slow.lib}
-set partition_abstracts {build/tiv_pipe/views/tiv_pipe.lef}
+set partition_names     {tiv_pipe}
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
@@ -35,6 +34,18 @@ set macro_row_halo      1.0
 # the box is kept short.
 set channel_stages      {u_reg_stage_*_mid.* 1 24.0}
 
+# Capture registers held in a box on the west side of the east region:
+# instance pattern, the box's width, and the heights of its bottom and
+# top edges, which span the capture buses' bands below.
+set capture_stages      {u_capture_register* 12.0 20.0 121.0}
+
+# Capture bus repeaters: the cell, the partitions' pins, and for pipes 0
+# to 2 the band of heights that each bus keeps to over the partitions,
+# above the maintenance pins.
+set bus_repeater        BUFx4_ASAP7_75t_R
+set bus_pattern         cap_*
+set bus_bands           {20.0 54.0 54.0 88.0 88.0 121.0}
+
 # Capture SRAMs against the east edge, pins to the west
 set sram_pattern        *capture*
 set sram_gap            8.0
@@ -49,6 +60,7 @@ set partition_core_margin 1.08
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5 M7}
 set west_end_span       6.0
+set pin_strap_clearance 0.1
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -85,3 +97,30 @@ set scan_band_height    5.4
 set scan_band_axis      x
 set scan_end_avoid      *.meta*
 set scan_port_buffer    BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+
+# Trunk from the clk pin along the south strip to the middle of the
+# block, one buffer every trunk pitch; the tree builder balances the
+# branches from its end.
+set clock_wire_layer    M5
+set trunk_buffer        BUFx16f_ASAP7_75t_SL
+set trunk_pitch         80.0
+set trunk_height        2.16
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer   BUFx16f_ASAP7_75t_SL
+set clock_cluster_size  24
+set clock_cluster_diameter 20
+set clock_max_skew      30
+set hold_margin         5
+set route_setup_margin  8
+set route_hold_options  -hold_missed_only
+set eco_setup_margin    10
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

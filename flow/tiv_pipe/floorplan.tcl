@@ -110,6 +110,17 @@ foreach inst $srams {x orientation} $places {
   $inst setPlacementStatus FIRM
 }
 
+# The gap of each pair takes only buffers. With logic packed into them by
+# the placer, about 640 nets crossed the ends of the east gap, where its
+# 8 um give about 720 tracks, and global routing overflowed there.
+foreach {left right} [list \
+    [expr {$west_outer + $sram_width}] $west_inner \
+    [expr {$east_inner + $sram_width}] $east_outer] {
+  set blockage [odb::dbBlockage_create $block [dbu [snap $left $site_width]] [dbu $band_bottom] \
+    [dbu [snap $right $site_width]] [dbu $band_top]]
+  $blockage setSoft
+}
+
 # ----------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------

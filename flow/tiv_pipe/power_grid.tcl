@@ -19,23 +19,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M4 straps are of the narrowest width: on wider ones the via stacks from
 # the M2 rails to M5 beside them break the wide-metal spacing. Each net
 # has an M4 strap every 10.8 um, on track. The M5 straps are the
-# partition's supply pins.
+# partition's supply pins. They end at the core edge, because the lane
+# pins on M5 at the north and south edges share their tracks and shorted
+# to straps drawn out to the die edge.
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M4 -width $m4_strap_width -pitch $m4_strap_pitch \
   -offset $m4_strap_offset -spacing $m4_strap_spacing
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
-  -offset $m5_strap_offset -extend_to_boundary
+  -offset $m5_strap_offset
 
 # ----------------------------------------------------------------------
 # Extra straps over the SRAMs
 # ----------------------------------------------------------------------
 
 # A set of M5 straps between the main ones over each SRAM. They run the
-# full height, since only the SRAM's own M4 stripes could join straps that
-# stop at the macro, and a macro grid of its own would cut the main straps
-# away over it. The gaps between the SRAMs keep their M5 tracks for the
+# full height of the core, since only the SRAM's own M4 stripes could join
+# straps that stop at the macro, and a macro grid of its own would cut the
+# main straps away over it. The gaps between the SRAMs keep their M5 tracks for the
 # SRAM pins.
 set core_left [microns [[$block getCoreArea] xMin]]
 set first     [expr {$m5_strap_offset + $sram_strap_shift}]
@@ -46,7 +48,7 @@ foreach inst [$block getInsts] {
   set offset [expr {$first + ceil(($left - $first) / $m5_strap_pitch) * $m5_strap_pitch}]
   set count  [expr {int(floor(($right - $m5_strap_width - $offset) / $m5_strap_pitch)) + 1}]
   add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
-    -offset $offset -number_of_straps $count -extend_to_boundary
+    -offset $offset -number_of_straps $count
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

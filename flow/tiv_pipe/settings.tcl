@@ -2,8 +2,7 @@
 # settings.tcl: layout settings of the pipe partition
 # ----------------------------------------------------------------------
 
-set partition_views     {}
-set partition_abstracts {}
+set partition_names     {}
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
@@ -80,3 +79,24 @@ set scan_band_axis      y
 set scan_end_avoid      *.meta*
 set scan_port_buffer    BUFx2_ASAP7_75t_R
 set max_fanout          32
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+
+set clock_wire_layer       M5
+set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer      BUFx16f_ASAP7_75t_SL
+set clock_cluster_size     24
+set clock_cluster_diameter 20
+set clock_max_skew         30
+set hold_margin            5
+set route_setup_margin     8
+set route_hold_options     {}
+set eco_setup_margin       10
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+set fill_cells             {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

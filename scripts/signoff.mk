@@ -1,0 +1,312 @@
+# ----------------------------------------------------------------------
+# signoff.mk: the project's own sign-off checks
+# ----------------------------------------------------------------------
+
+.PHONY: own-checks own-checks-fails scan-check scan-check-fails flat-timing flat-timing-fails \
+        clock-check clock-check-fails vt-check vt-check-fails track-check track-check-fails
+
+BUILD_ROOT      ?= build
+TOP_LEVEL       := tiv
+PARTITION_LEVEL := tiv_pipe
+OWN              = $(BUILD)/own
+
+# ----------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------
+
+# Specification targets, and the plan's split of the clock budget; the
+# track limit is the largest use of the M6 tracks over pipe 3.
+INSERTION_LIMIT_tiv      := 595
+SKEW_LIMIT_tiv           := 100
+INSERTION_LIMIT_tiv_pipe := 250
+SKEW_LIMIT_tiv_pipe      := 40
+TOP_INSERTION_LIMIT      := 300
+PIN_SPREAD_LIMIT         := 20
+SLVT_LIMIT               := 35
+TRACK_LIMIT              := 80
+
+# Every tool run is bounded; the bound ends the environment list of a
+# run, so that it wraps the tool's command.
+TIME_LIMIT := timeout 900
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+# The checks read the last stage that the flow has reached at each level.
+FINAL_STAGE       ?= 3_place
+level_file         = $(BUILD_ROOT)/$(1)/$(FINAL_STAGE).$(2)
+NETLIST           ?= $(call level_file,$(LEVEL),v)
+PARTITION_NETLIST ?= $(if $(filter $(TOP_LEVEL),$(LEVEL)),$(call level_file,$(PARTITION_LEVEL),v))
+FINAL_DEF         ?= $(call level_file,$(LEVEL),def)
+PARTITION_LEFS     = $(BUILD_ROOT)/$(PARTITION_LEVEL)/views/$(PARTITION_LEVEL).lef
+
+# Parasitics are estimated from the placement until the router's
+# extraction gives a SPEF of each level; PARASITICS=extracted then reads
+# EXTRACTED_SPEF, with %LEVEL% and any %CORNER% (slow, fast) filled in.
+# Estimates are written afresh at each run, from the level's database.
+PARASITICS     ?= estimated
+EXTRACTED_SPEF ?= $(BUILD_ROOT)/%LEVEL%/$(FINAL_STAGE).spef
+corner_name     = $(if $(filter SS,$(1)),slow,fast)
+
+ifeq ($(PARASITICS),estimated)
+spef_of = $(OWN)/spef/$(1)_estimated.spef
+define parasitics
+	@mkdir -p $(OWN)/spef
+	$(call require,$(call level_file,$(1),odb))
+	$(call layout,scripts/estimate_spef.tcl,own/spef/$(1),DATABASE=$(call level_file,$(1),odb) SPEF=$(call spef_of,$(1)) \
+	  PARTITION_VIEWS="$(if $(filter $(TOP_LEVEL),$(1)),$(BUILD_ROOT)/$(PARTITION_LEVEL)/views/$(PARTITION_LEVEL)_slow.lib)" \
+	  $(TIME_LIMIT))
+endef
+else
+spef_of = $(subst %CORNER%,$(call corner_name,$(2)),$(subst %LEVEL%,$(1),$(EXTRACTED_SPEF)))
+define parasitics
+	$(call require,$(call spef_of,$(1),SS) $(call spef_of,$(1),FF))
+endef
+endif
+
+# $(call require,FILES): inputs are read where they stand, never rebuilt
+# from here, so that a check cannot start a stage of the flow.
+define require
+	@for file in $(1); do test -f $$file || { echo "FAIL  missing input $$file"; exit 1; }; done
+endef
+
+# Runs of the flat timing and clock scripts at one corner
+flat_env = LEVEL=$(LEVEL) CORNER=$(1) NETLISTS="$(2) $(PARTITION_NETLIST)" \
+  LEVEL_SPEF=$(call spef_of,$(LEVEL),$(1)) PARASITICS=$(PARASITICS) \
+  PARTITION_SPEF="$(if $(PARTITION_NETLIST),$(PARTITION_LEVEL) $(call spef_of,$(PARTITION_LEVEL),$(1)))"
+
+# $(call judge,REPORTS,LINES): every report is there with its verdict
+# lines, and none of them fails.
+define judge
+	@cat $(1)
+	@test "$$(cat $(1) | grep -c '^\(ok  \|FAIL\)  ')" -ge $(2) \
+	  || { echo "FAIL  a report lacks its verdict lines"; exit 1; }
+	@! grep -q '^FAIL' $(1)
+endef
+
+# $(call expect_failure,COMMAND,LOG,EXPECTED): the command fails, and its
+# log holds the expected pattern.
+define expect_failure
+	@if $(1) > $(2) 2>&1; then tail -20 $(2); echo "the check passed the bad case ($(2))"; exit 1; fi
+	@grep -qE -- "$(3)" $(2) || { tail -20 $(2); echo "the check failed, but not as expected ($(2))"; exit 1; }
+	@echo "the check rejects the bad case: $$(grep -m1 -E -- "$(3)" $(2))"
+endef
+
+case_field = $$(sed -n 's/^\# $(2): //p' $(1))
+
+# ----------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------
+
+# Cell models come from the kit's Liberty files, with empty modules for
+# the physical cells. Liberty gives the clock gates no function, so every
+# size and flavor of them wraps the project's own model of ICGx1, and the
+# memory also has its own model.
+CELL_MODELS   := $(BUILD_ROOT)/own/cell_models.v
+CELL_LIBERTY  := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120.lib.gz \
+  INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  SEQ_$(vt)_TT_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+CELL_LEFS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(CELL_MODELS): scripts/signoff.mk
+	@mkdir -p $(@D)
+	@echo "cell models from the kit's Liberty files: $@"
+	@yosys -q -p '$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.body' \
+	  > $(@D)/cell_models.log 2>&1 || { tail -20 $(@D)/cell_models.log; exit 1; }
+	@{ echo '`timescale 1ns/1ps'; echo '// Written by scripts/signoff.mk from the Liberty and LEF files of the kit'; \
+	  cat $@.body; \
+	  sed -n 's/^MACRO \(\(DECAP\|FILLER\|TAPCELL\)[A-Za-z0-9_]*\)$$/module \1; endmodule/p' $(CELL_LEFS); \
+	  sed -n '/^MACRO ICGx1_ASAP7_75t_R$$/d; s/^MACRO \(ICG[A-Za-z0-9_]*\)$$/module \1 (output GCLK, input ENA, input SE, input CLK);\
+	    ICGx1_ASAP7_75t_R model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\
+	    endmodule/p' $(CELL_LEFS); } > $@
+	@rm $@.body
+
+# The chains are traced in SCAN_TRACE_NETLIST, normally the netlist that
+# is shifted; the bad case shifts a cut copy with the intact chains.
+SCAN_DIR           ?= $(OWN)/scan
+SCAN_TRACE_NETLIST ?= $(NETLIST)
+
+scan-check: $(CELL_MODELS)
+	$(if $(value simulate),,$(error no simulator command: tools/tools.mk defines no 'simulate'))
+	$(call require,$(NETLIST) $(SCAN_TRACE_NETLIST) $(PARTITION_NETLIST))
+	@mkdir -p $(SCAN_DIR)
+	@$(PYTHON) scripts/scan_chains.py --top $(LEVEL) $(addprefix --netlist ,$(SCAN_TRACE_NETLIST) $(PARTITION_NETLIST)) \
+	  --clocks "$(CLOCKS)" --setup $(SCAN_DIR)/scan_shift_setup.svh > $(SCAN_DIR)/chains.rpt; \
+	  status=$$?; cat $(SCAN_DIR)/chains.rpt; test $$status -eq 0
+	@printf '%s\n' $(CELL_MODELS) sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x128.v $(NETLIST) $(PARTITION_NETLIST) \
+	  +incdir+$(SCAN_DIR) scripts/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(call simulate,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/shift.log)
+	@grep '^chain\|scan shift' $(SCAN_DIR)/shift.log
+	@grep -q 'scan shift DONE' $(SCAN_DIR)/shift.log && ! grep -q 'scan shift FAIL' $(SCAN_DIR)/shift.log
+
+SCAN_CASE := tests/cases/scan_cut_chain.txt
+
+scan-check-fails:
+	$(call require,$(NETLIST) $(PARTITION_NETLIST))
+	@mkdir -p $(OWN)/scan_case
+	$(PYTHON) scripts/scan_chains.py --top $(LEVEL) $(addprefix --netlist ,$(NETLIST) $(PARTITION_NETLIST)) \
+	  --cut $(call case_field,$(SCAN_CASE),cut) --cut-output $(OWN)/scan_case/cut.v > $(OWN)/scan_case/cut.log \
+	  || { cat $(OWN)/scan_case/cut.log; exit 1; }
+	@tail -1 $(OWN)/scan_case/cut.log
+	$(call expect_failure,$(MAKE) --no-print-directory scan-check NETLIST=$(OWN)/scan_case/cut.v \
+	  SCAN_DIR=$(OWN)/scan_case/traced,$(OWN)/scan_case/traced.log,$(call case_field,$(SCAN_CASE),expect trace))
+	$(call expect_failure,$(MAKE) --no-print-directory scan-check NETLIST=$(OWN)/scan_case/cut.v \
+	  SCAN_TRACE_NETLIST=$(NETLIST) SCAN_DIR=$(OWN)/scan_case/shifted,$(OWN)/scan_case/shifted.log,$(call case_field,$(SCAN_CASE),expect shift))
+
+# ----------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------
+
+FLAT_NAME      ?= flat
+FLAT_SDC_func  ?= constraints/$(LEVEL)_func.sdc
+FLAT_SDC_shift ?= constraints/$(LEVEL)_shift.sdc
+FLAT_REPORTS    = $(foreach corner,SS FF,$(foreach mode,func shift,$(OWN)/$(FLAT_NAME)/$(corner)_$(mode).rpt))
+flat_run        = $(call layout,scripts/flat_timing.tcl,own/$(FLAT_NAME)/$(1)_$(2),$(call flat_env,$(1),$(NETLIST)) \
+                    MODE=$(2) SDC_FILE=$(FLAT_SDC_$(2)) REPORT=$(OWN)/$(FLAT_NAME)/$(1)_$(2).rpt $(TIME_LIMIT))
+
+ifeq ($(LEVEL),$(TOP_LEVEL))
+flat-timing:
+	$(call require,$(NETLIST) $(PARTITION_NETLIST))
+	$(call parasitics,$(LEVEL))
+	$(call parasitics,$(PARTITION_LEVEL))
+	@mkdir -p $(OWN)/$(FLAT_NAME)
+	$(call flat_run,SS,func)
+	$(call flat_run,SS,shift)
+	$(call flat_run,FF,func)
+	$(call flat_run,FF,shift)
+	$(call judge,$(FLAT_REPORTS),8)
+
+flat-timing-fails:
+	@mkdir -p $(OWN)
+	@for case in tests/cases/flat_timing_*.sdc; do \
+	  name=$$(basename $$case .sdc); \
+	  $(MAKE) --no-print-directory flat-timing FLAT_SDC_func=$$case FLAT_NAME=$$name > $(OWN)/$$name.log 2>&1 \
+	    && { echo "flat timing passed the bad case $$case"; exit 1; }; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  grep -qE -- "$$expected" $(OWN)/$$name/SS_func.rpt $(OWN)/$$name/FF_func.rpt \
+	    || { echo "flat timing failed $$case, but not with '$$expected'"; exit 1; }; \
+	  echo "flat timing rejects $$case: $$(grep -h -E -- "$$expected" $(OWN)/$$name/*_func.rpt | head -1)"; done
+	$(call expect_failure,$(MAKE) --no-print-directory flat-timing PARTITION_NETLIST= FLAT_NAME=flat_no_partition, \
+	  $(OWN)/flat_no_partition.log,cells of $(PARTITION_LEVEL) have no netlist)
+else
+flat-timing flat-timing-fails:
+	$(MAKE) --no-print-directory $@ LEVEL=$(TOP_LEVEL)
+endif
+
+# ----------------------------------------------------------------------
+# Clock insertion and skew
+# ----------------------------------------------------------------------
+
+CLOCK_NAME    ?= clock
+CLOCK_NETLIST ?= $(NETLIST)
+clock_run      = $(call layout,scripts/clock_check.tcl,own/$(CLOCK_NAME)/$(1),$(call flat_env,$(1),$(CLOCK_NETLIST)) \
+                   SDC_FILE=constraints/$(LEVEL)_func.sdc CLOCK=clk \
+                   INSERTION_LIMIT=$(INSERTION_LIMIT_$(LEVEL)) SKEW_LIMIT=$(SKEW_LIMIT_$(LEVEL)) \
+                   TOP_INSERTION_LIMIT=$(TOP_INSERTION_LIMIT) PIN_SPREAD_LIMIT=$(PIN_SPREAD_LIMIT) \
+                   PARTITION_INSERTION_LIMIT=$(INSERTION_LIMIT_$(PARTITION_LEVEL)) \
+                   PARTITION_SKEW_LIMIT=$(SKEW_LIMIT_$(PARTITION_LEVEL)) \
+                   REPORT=$(OWN)/$(CLOCK_NAME)/$(1).rpt $(TIME_LIMIT))
+
+clock-check:
+	$(call require,$(CLOCK_NETLIST) $(PARTITION_NETLIST))
+	$(call parasitics,$(LEVEL))
+	$(if $(PARTITION_NETLIST),$(call parasitics,$(PARTITION_LEVEL)))
+	@mkdir -p $(OWN)/$(CLOCK_NAME)
+	$(call clock_run,SS)
+	$(call clock_run,FF)
+	$(call judge,$(OWN)/$(CLOCK_NAME)/SS.rpt $(OWN)/$(CLOCK_NAME)/FF.rpt,2)
+
+# The late-register case needs a built tree in the final netlist.
+CLOCK_IDEAL_CASE := tests/cases/clock_placed_netlist.txt
+CLOCK_LATE_CASE  := tests/cases/clock_late_register.txt
+
+clock-check-fails:
+	$(call require,$(NETLIST))
+	@mkdir -p $(OWN)/clock_case
+	$(call expect_failure,$(MAKE) --no-print-directory clock-check \
+	  FINAL_STAGE=$(call case_field,$(CLOCK_IDEAL_CASE),stage) PARASITICS=estimated CLOCK_NAME=clock_case_placed, \
+	  $(OWN)/clock_case/placed.log,$(call case_field,$(CLOCK_IDEAL_CASE),expect))
+	$(PYTHON) scripts/clock_delay_case.py --top $(LEVEL) --netlist $(NETLIST) --output $(OWN)/clock_case/late.v \
+	  --buffers $(call case_field,$(CLOCK_LATE_CASE),buffers)
+	$(call expect_failure,$(MAKE) --no-print-directory clock-check CLOCK_NETLIST=$(OWN)/clock_case/late.v \
+	  CLOCK_NAME=clock_case_late,$(OWN)/clock_case/late.log,$(call case_field,$(CLOCK_LATE_CASE),expect))
+
+# ----------------------------------------------------------------------
+# Vt mix, utilization and channels
+# ----------------------------------------------------------------------
+
+# Utilization of the partition and the channels of the top are judged by
+# the floorplan check on the final layout.
+vt-check:
+	$(call require,$(NETLIST) $(PARTITION_NETLIST) $(FINAL_DEF))
+	@mkdir -p $(OWN)
+	@status=0; \
+	$(PYTHON) scripts/vt_mix.py --top $(LEVEL) $(addprefix --netlist ,$(NETLIST) $(PARTITION_NETLIST)) \
+	  --slvt-limit $(SLVT_LIMIT) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(FINAL_DEF) --settings flow/$(LEVEL)/settings.tcl \
+	  --platform $(PLATFORM_DIR) $(if $(PARTITION_NETLIST),--lef $(PARTITION_LEFS)) > $(OWN)/floorplan.rpt || status=1; \
+	grep -i 'utilization\|channel\|^FAIL\|faults$$' $(OWN)/floorplan.rpt; \
+	exit $$status
+
+VT_CASE := tests/cases/vt_all_slvt.sed
+
+vt-check-fails:
+	$(call require,$(NETLIST))
+	@mkdir -p $(OWN)/vt_case
+	sed -f $(VT_CASE) $(NETLIST) > $(OWN)/vt_case/slvt.v
+	$(call expect_failure,$(MAKE) --no-print-directory vt-check NETLIST=$(OWN)/vt_case/slvt.v, \
+	  $(OWN)/vt_case/slvt.log,$(call case_field,$(VT_CASE),expect))
+
+# ----------------------------------------------------------------------
+# M6 tracks over pipe 3
+# ----------------------------------------------------------------------
+
+TRACK_DEF  ?= $(FINAL_DEF)
+TRACK_NAME ?= track_budget
+track_run   = $(call layout,scripts/track_budget.tcl,own/$(TRACK_NAME),PARTITION_LEFS=$(PARTITION_LEFS) \
+                DEF=$(1) BUS_LAYER=M6 PIPE=u_pipe3 CAPTURE_PINS="cap_*" MAINTENANCE_PINS="mnt_*" \
+                REGISTER_BUS="u_reg_stage_request_mid.out_* u_reg_stage_response_east.out_*" \
+                TRACK_LIMIT=$(TRACK_LIMIT) REPORT=$(OWN)/$(TRACK_NAME).rpt $(TIME_LIMIT))
+
+ifeq ($(LEVEL),$(TOP_LEVEL))
+track-check:
+	$(call require,$(TRACK_DEF) $(PARTITION_LEFS))
+	@mkdir -p $(OWN)
+	$(call track_run,$(TRACK_DEF))
+	$(call judge,$(OWN)/$(TRACK_NAME).rpt,1)
+
+track-check-fails:
+	$(call require,$(TRACK_DEF))
+	@mkdir -p $(OWN)/track_case
+	@for case in tests/cases/tracks_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(TRACK_DEF) > $(OWN)/track_case/$$name.def; \
+	  $(MAKE) --no-print-directory track-check TRACK_DEF=$(OWN)/track_case/$$name.def TRACK_NAME=track_case/$$name \
+	    > $(OWN)/track_case/$$name.log 2>&1 && { echo "track check passed the bad case $$case"; exit 1; }; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  grep -qE -- "$$expected" $(OWN)/track_case/$$name.log \
+	    || { tail -20 $(OWN)/track_case/$$name.log; echo "track check failed $$case, but not with '$$expected'"; exit 1; }; \
+	  echo "track check rejects $$case: $$(grep -m1 -E -- "$$expected" $(OWN)/track_case/$$name.log)"; done
+else
+track-check track-check-fails:
+	$(MAKE) --no-print-directory $@ LEVEL=$(TOP_LEVEL)
+endif
+
+# ----------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------
+
+OWN_CHECKS := scan-check:$(PARTITION_LEVEL) scan-check:$(TOP_LEVEL) flat-timing:$(TOP_LEVEL) \
+              clock-check:$(PARTITION_LEVEL) clock-check:$(TOP_LEVEL) vt-check:$(PARTITION_LEVEL) \
+              vt-check:$(TOP_LEVEL) track-check:$(TOP_LEVEL)
+
+# Every check runs, and the summary lists each verdict.
+own-checks own-checks-fails:
+	@failed=0; summary=""; \
+	for item in $(OWN_CHECKS); do \
+	  target=$${item%%:*}$(if $(filter own-checks-fails,$@),-fails); level=$${item##*:}; \
+	  echo "==== $$target LEVEL=$$level"; \
+	  if $(MAKE) --no-print-directory $$target LEVEL=$$level; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  summary="$$summary$$(printf '%-20s %-9s %s' $$target $$level $$verdict)\n"; done; \
+	printf "\n$$summary"; test $$failed -eq 0

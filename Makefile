@@ -270,3 +270,16 @@ ci: ci-flow
 # ----------------------------------------------------------------------
 
 include scripts/signoff.mk
+
+# ----------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------
+
+# Both levels are rebuilt to GDS, then each sign-off run and the own checks
+# run to the end, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: layout
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || status=1; done; \
+	$(MAKE) --no-print-directory own-checks FINAL_STAGE=6_final PARASITICS=extracted || status=1; \
+	exit $$status

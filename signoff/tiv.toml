@@ -7,7 +7,8 @@ design  = "designs/tiv.json"
 
 [files]
 synth = "build/tiv/1_synth.v"
-def   = "build/tiv/3_place.def"
+def   = "build/tiv/6_final.def"
+gds   = "build/tiv/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x128"

@@ -7,7 +7,8 @@ design  = "designs/tiv_pipe.json"
 
 [files]
 synth = "build/tiv_pipe/1_synth.v"
-def   = "build/tiv_pipe/3_place.def"
+def   = "build/tiv_pipe/6_final.def"
+gds   = "build/tiv_pipe/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x128"

@@ -36,7 +36,7 @@ Each figure names the run that made it. Runs P and T are layout runs in
 | Routed setup and hold, `tiv_pipe` | 0 ps | +6.4 ps (SS), +1.8 ps (FF) | S1 |
 | Clock insertion and skew, `tiv_pipe` | 250 ps and 40 ps | 203 ps and 26 ps (SS) | S1 |
 | Routed setup and hold, `tiv` (own views) | 0 ps | +9.6 ps (SS), +5.2 ps (FF) | R1 |
-| Clock insertion and skew, `tiv`, flat | 595 ps and 100 ps | 586 ps and 341 ps (SS) | R1 |
+| Clock insertion and skew, `tiv` (its registers and the partition pins) | 595 ps and 100 ps flat | 586 ps and 341 ps (SS, not flat) | R1 |
 | Partition utilization | 53% | 53.9% placed, 55.8% routed | P3, S1 |
 | Channels | at most 12 um | 11.952 um | T3 |
 | SLVT share | at most 35% | 6.0% partition, 10.5% top, 7.3% block | P3, T3 |

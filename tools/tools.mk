@@ -98,6 +98,11 @@ tools-check:
 
 SIMULATION_TOOL := poppy
 
+# Options for a bench that sets no timescale, and for a netlist whose
+# cell models are run without their timing
+SIMULATION_TIMESCALE := --timescale 1ns/1ps
+SIMULATION_NETLIST   := -nospecify
+
 # $(call simulate,FILE_LIST,TOP,LOG[,PLUSARGS])
 define simulate
 	timeout 900 $(SIMULATION_TOOL) sim -f $(1) --top $(2) --threads $(THREADS) --seed 1 $(4) \

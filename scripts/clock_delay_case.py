@@ -56,6 +56,7 @@ def main():
     with open(options.output, "w") as copy:
         copy.write(head[:closing] + "\n".join(lines) + "\n" + head[closing:])
     print(f"{victim.name} clocked through {options.buffers} x {options.buffer_cell} in {options.output}")
+    print(f"changed nets: {clock.strip().lstrip(chr(92))} clock_case_delay_*")
     return 0
 
 

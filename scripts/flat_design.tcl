@@ -74,6 +74,45 @@ foreach {instance spef} $partition_instances {
   read_spef -path $instance $spef
 }
 
+# A SPEF whose names do not match the netlist is read with warnings only,
+# so every driver that has loads must have its parasitics. Drivers with no
+# load (spare outputs, the dangling port buffers) have none in the SPEF,
+# and a bad case may name the nets that it changed in a copy of a netlist.
+# The estimate from the placement leaves out the tie cells' nets, so there
+# the count is only noted.
+set allowed_unannotated {}
+if {[info exists ::env(UNANNOTATED_NETS)]} {
+  set allowed_unannotated $::env(UNANNOTATED_NETS)
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} { set driver [get_ports -quiet $name] }
+  if {$driver eq ""} {
+    error "flat design: unread line of the parasitic annotation report: $name"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} continue
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  set allowed 0
+  foreach pattern $allowed_unannotated {
+    if {[string match $pattern [get_full_name $net]]} { set allowed 1 }
+  }
+  if {[llength $loads] && !$allowed} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated] && $::env(PARASITICS) ne "estimated"} {
+  error "flat design: [llength $unannotated] loaded drivers have no parasitics,\
+    [lrange $unannotated 0 4] among them"
+}
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
@@ -105,7 +144,8 @@ if {$clock_tree_built} {
 
 set parasitics_note "parasitics $::env(PARASITICS)"
 if {$::env(PARASITICS) eq "estimated"} {
-  set parasitics_note "parasitics estimated from placement, not extracted"
+  set parasitics_note "parasitics estimated from placement, not extracted,\
+    none for [llength $unannotated] loaded drivers"
 }
 set clocks_note "clocks propagated through the built tree"
 if {!$clock_tree_built} {

@@ -23,8 +23,9 @@ foreach {check side} {setup max hold min} {
   }
   set verdict [expr {$worst < 0 ? "FAIL" : "ok  "}]
   set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
-  puts $report [format "%s  %-4s %-5s %-5s  WNS %9.1f ps  TNS %11.1f ps  at %s" \
-    $verdict $corner $mode $check $worst $total [get_full_name [get_property $path endpoint]]]
+  puts $report [format "%s  %-4s %-5s %-5s  WNS %9.1f ps  TNS %11.1f ps  at %s  from %s" \
+    $verdict $corner $mode $check $worst $total [get_full_name [get_property $path endpoint]] \
+    [get_full_name [get_property $path startpoint]]]
 }
 close $report
 

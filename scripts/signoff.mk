@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------
 
 .PHONY: own-checks own-checks-fails scan-check scan-check-fails flat-timing flat-timing-fails \
-        clock-check clock-check-fails vt-check vt-check-fails track-check track-check-fails
+        clock-check clock-check-fails vt-check vt-check-fails layout-check layout-check-fails \
+        track-check track-check-fails xcheck xcheck-fails
 
 BUILD_ROOT      ?= build
 TOP_LEVEL       := tiv
@@ -74,7 +75,8 @@ endef
 # Runs of the flat timing and clock scripts at one corner
 flat_env = LEVEL=$(LEVEL) CORNER=$(1) NETLISTS="$(2) $(PARTITION_NETLIST)" \
   LEVEL_SPEF=$(call spef_of,$(LEVEL),$(1)) PARASITICS=$(PARASITICS) \
-  PARTITION_SPEF="$(if $(PARTITION_NETLIST),$(PARTITION_LEVEL) $(call spef_of,$(PARTITION_LEVEL),$(1)))"
+  PARTITION_SPEF="$(if $(PARTITION_NETLIST),$(PARTITION_LEVEL) $(call spef_of,$(PARTITION_LEVEL),$(1)))" \
+  UNANNOTATED_NETS="$(UNANNOTATED_NETS)"
 
 # $(call judge,REPORTS,LINES): every report is there with its verdict
 # lines, and none of them fails.
@@ -189,6 +191,18 @@ flat-timing-fails:
 	  echo "flat timing rejects $$case: $$(grep -h -E -- "$$expected" $(OWN)/$$name/*_func.rpt | head -1)"; done
 	$(call expect_failure,$(MAKE) --no-print-directory flat-timing PARTITION_NETLIST= FLAT_NAME=flat_no_partition, \
 	  $(OWN)/flat_no_partition.log,cells of $(PARTITION_LEVEL) have no netlist)
+	$(if $(filter extracted,$(PARASITICS)),$(call flat_spef_case))
+
+# The renamed SPEF stands beside a link to the top's own, so that one
+# pattern names both.
+SPEF_CASE := tests/cases/flat_timing_renamed_spef.sed
+define flat_spef_case
+	@mkdir -p $(OWN)/flat_spef_case
+	sed -f $(SPEF_CASE) $(call spef_of,$(PARTITION_LEVEL),SS) > $(OWN)/flat_spef_case/$(PARTITION_LEVEL).spef
+	ln -sf $(abspath $(call spef_of,$(TOP_LEVEL),SS)) $(OWN)/flat_spef_case/$(TOP_LEVEL).spef
+	$(call expect_failure,$(MAKE) --no-print-directory flat-timing EXTRACTED_SPEF=$(OWN)/flat_spef_case/%LEVEL%.spef \
+	  FLAT_NAME=flat_spef_case,$(OWN)/flat_spef_case.log,$(call case_field,$(SPEF_CASE),expect))
+endef
 else
 flat-timing flat-timing-fails:
 	$(MAKE) --no-print-directory $@ LEVEL=$(TOP_LEVEL)
@@ -217,7 +231,9 @@ clock-check:
 	$(call clock_run,FF)
 	$(call judge,$(OWN)/$(CLOCK_NAME)/SS.rpt $(OWN)/$(CLOCK_NAME)/FF.rpt,2)
 
-# The late-register case needs a built tree in the final netlist.
+# The late-register case needs a built tree in the final netlist. The
+# level's SPEF knows neither the added buffers' nets nor the register's
+# changed leaf net, so those may go without parasitics in that case.
 CLOCK_IDEAL_CASE := tests/cases/clock_placed_netlist.txt
 CLOCK_LATE_CASE  := tests/cases/clock_late_register.txt
 
@@ -228,26 +244,21 @@ clock-check-fails:
 	  FINAL_STAGE=$(call case_field,$(CLOCK_IDEAL_CASE),stage) PARASITICS=estimated CLOCK_NAME=clock_case_placed, \
 	  $(OWN)/clock_case/placed.log,$(call case_field,$(CLOCK_IDEAL_CASE),expect))
 	$(PYTHON) scripts/clock_delay_case.py --top $(LEVEL) --netlist $(NETLIST) --output $(OWN)/clock_case/late.v \
-	  --buffers $(call case_field,$(CLOCK_LATE_CASE),buffers)
+	  --buffers $(call case_field,$(CLOCK_LATE_CASE),buffers) > $(OWN)/clock_case/late.txt \
+	  || { cat $(OWN)/clock_case/late.txt; exit 1; }
+	@cat $(OWN)/clock_case/late.txt
 	$(call expect_failure,$(MAKE) --no-print-directory clock-check CLOCK_NETLIST=$(OWN)/clock_case/late.v \
-	  CLOCK_NAME=clock_case_late,$(OWN)/clock_case/late.log,$(call case_field,$(CLOCK_LATE_CASE),expect))
+	  CLOCK_NAME=clock_case_late UNANNOTATED_NETS="$$(sed -n 's/^changed nets: //p' $(OWN)/clock_case/late.txt)", \
+	  $(OWN)/clock_case/late.log,$(call case_field,$(CLOCK_LATE_CASE),expect))
 
 # ----------------------------------------------------------------------
-# Vt mix, utilization and channels
+# Vt mix
 # ----------------------------------------------------------------------
 
-# Utilization of the partition and the channels of the top are judged by
-# the floorplan check on the final layout.
 vt-check:
-	$(call require,$(NETLIST) $(PARTITION_NETLIST) $(FINAL_DEF))
-	@mkdir -p $(OWN)
-	@status=0; \
-	$(PYTHON) scripts/vt_mix.py --top $(LEVEL) $(addprefix --netlist ,$(NETLIST) $(PARTITION_NETLIST)) \
-	  --slvt-limit $(SLVT_LIMIT) || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(FINAL_DEF) --settings flow/$(LEVEL)/settings.tcl \
-	  --platform $(PLATFORM_DIR) $(if $(PARTITION_NETLIST),--lef $(PARTITION_LEFS)) > $(OWN)/floorplan.rpt || status=1; \
-	grep -i 'utilization\|channel\|^FAIL\|faults$$' $(OWN)/floorplan.rpt; \
-	exit $$status
+	$(call require,$(NETLIST) $(PARTITION_NETLIST))
+	@$(PYTHON) scripts/vt_mix.py --top $(LEVEL) $(addprefix --netlist ,$(NETLIST) $(PARTITION_NETLIST)) \
+	  --slvt-limit $(SLVT_LIMIT)
 
 VT_CASE := tests/cases/vt_all_slvt.sed
 
@@ -257,6 +268,38 @@ vt-check-fails:
 	sed -f $(VT_CASE) $(NETLIST) > $(OWN)/vt_case/slvt.v
 	$(call expect_failure,$(MAKE) --no-print-directory vt-check NETLIST=$(OWN)/vt_case/slvt.v, \
 	  $(OWN)/vt_case/slvt.log,$(call case_field,$(VT_CASE),expect))
+
+# ----------------------------------------------------------------------
+# Utilization, channels and the rest of the floorplan
+# ----------------------------------------------------------------------
+
+# The floorplan check reads the final DEF as it reads the placed one:
+# utilization of the partition, channels of the top, and the pins, macros,
+# chains and layers of either. Fill cells are not counted.
+LAYOUT_NAME ?= floorplan
+
+layout-check:
+	$(call require,$(FINAL_DEF) $(if $(PARTITION_NETLIST),$(PARTITION_LEFS)))
+	@mkdir -p $(OWN)
+	@$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(FINAL_DEF) --settings flow/$(LEVEL)/settings.tcl \
+	  --platform $(PLATFORM_DIR) $(if $(PARTITION_NETLIST),--lef $(PARTITION_LEFS)) > $(OWN)/$(LAYOUT_NAME).rpt; \
+	  status=$$?; grep -i 'utilization\|channel\|^FAIL\|faults$$' $(OWN)/$(LAYOUT_NAME).rpt; test $$status -eq 0
+
+layout-check-fails:
+	$(call require,$(FINAL_DEF))
+	@mkdir -p $(OWN)/layout_case
+	@cases=$$(grep -l '^# level: $(LEVEL)$$' tests/cases/layout_*.sed); \
+	test -n "$$cases" || { echo "no bad case of the layout check for $(LEVEL)"; exit 1; }; \
+	for case in $$cases; do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(FINAL_DEF) > $(OWN)/layout_case/$$name.def; \
+	  if cmp -s $(FINAL_DEF) $(OWN)/layout_case/$$name.def; then echo "$$case changes nothing in $(FINAL_DEF)"; exit 1; fi; \
+	  $(MAKE) --no-print-directory layout-check FINAL_DEF=$(OWN)/layout_case/$$name.def LAYOUT_NAME=layout_case/$$name \
+	    > $(OWN)/layout_case/$$name.log 2>&1 && { echo "layout check passed the bad case $$case"; exit 1; }; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  grep -qE -- "$$expected" $(OWN)/layout_case/$$name.log \
+	    || { tail -20 $(OWN)/layout_case/$$name.log; echo "layout check failed $$case, but not with '$$expected'"; exit 1; }; \
+	  echo "layout check rejects $$case: $$(grep -m1 -E -- "$$expected" $(OWN)/layout_case/$$name.log)"; done
 
 # ----------------------------------------------------------------------
 # M6 tracks over pipe 3
@@ -294,12 +337,66 @@ track-check track-check-fails:
 endif
 
 # ----------------------------------------------------------------------
+# Four-state check after reset
+# ----------------------------------------------------------------------
+
+# The top's bench runs on the RTL, then on the level's netlists with the
+# kit's cell models. It fails on any control output that is unknown once
+# the resets have acted, and the run must end with its verdict.
+XCHECK_NAME  ?= xcheck
+XCHECK_BENCH := +incdir+tb tb/tiv_model.sv tb/tiv_bench_pkg.sv tb/tiv_xcheck_tb.sv
+
+# $(call xcheck_run,NAME,FILES[,OPTIONS])
+define xcheck_run
+	@printf '%s\n' $(2) $(XCHECK_BENCH) > $(OWN)/$(XCHECK_NAME)/$(1).f
+	$(call simulate,$(OWN)/$(XCHECK_NAME)/$(1).f,tiv_xcheck_tb,$(OWN)/$(XCHECK_NAME)/$(1).log,$(SIMULATION_TIMESCALE) $(3))
+	@grep -q '^BENCH PASS' $(OWN)/$(XCHECK_NAME)/$(1).log \
+	  || { tail -5 $(OWN)/$(XCHECK_NAME)/$(1).log; echo "FAIL  four-state check of the $(1): no verdict"; exit 1; }
+	@echo "ok    four-state check of the $(1): $$(grep -m1 '^BENCH' $(OWN)/$(XCHECK_NAME)/$(1).log)"
+endef
+
+ifeq ($(LEVEL),$(TOP_LEVEL))
+xcheck: $(CELL_MODELS)
+	$(call require,$(RTL_FILES) $(NETLIST) $(PARTITION_NETLIST))
+	@mkdir -p $(OWN)/$(XCHECK_NAME)
+	$(call xcheck_run,rtl,sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x128.v $(RTL_FILES))
+	$(call xcheck_run,netlist,$(CELL_MODELS) sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x128.v \
+	  $(NETLIST) $(PARTITION_NETLIST) $(RTL_DIR)/tiv_pkg.sv,$(SIMULATION_NETLIST))
+
+# Each case breaks one source in a copy: an RTL file, or the top's netlist.
+xcheck-fails:
+	$(call require,$(NETLIST))
+	@rm -rf $(OWN)/xcheck_case && mkdir -p $(OWN)/xcheck_case
+	@for case in tests/cases/xcheck_*.sed; do \
+	  name=$$(basename $$case .sed); source=$$(sed -n 's/^# source: //p' $$case); \
+	  rm -rf $(OWN)/xcheck_case/rtl && cp -r $(RTL_DIR) $(OWN)/xcheck_case/rtl; \
+	  cp $(NETLIST) $(OWN)/xcheck_case/netlist.v; \
+	  case $$source in \
+	    rtl/*) original=$(RTL_DIR)/$${source#rtl/}; target=$(OWN)/xcheck_case/rtl/$${source#rtl/} ;; \
+	    netlist) original=$(NETLIST); target=$(OWN)/xcheck_case/netlist.v ;; \
+	    *) echo "$$case names no source that it breaks"; exit 1 ;; esac; \
+	  sed -i -f $$case $$target; \
+	  if cmp -s $$original $$target; then echo "$$case changes nothing in $$original"; exit 1; fi; \
+	  $(MAKE) --no-print-directory xcheck RTL_DIR=$(OWN)/xcheck_case/rtl NETLIST=$(OWN)/xcheck_case/netlist.v \
+	    XCHECK_NAME=xcheck_case/$$name > $(OWN)/xcheck_case/$$name.log 2>&1 \
+	    && { echo "four-state check passed the bad case $$case"; exit 1; }; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  grep -qE -- "$$expected" $(OWN)/xcheck_case/$$name.log \
+	    || { tail -20 $(OWN)/xcheck_case/$$name.log; echo "four-state check failed $$case, but not with '$$expected'"; exit 1; }; \
+	  echo "four-state check rejects $$case: $$(grep -m1 -E -- "$$expected" $(OWN)/xcheck_case/$$name.log)"; done
+else
+xcheck xcheck-fails:
+	$(MAKE) --no-print-directory $@ LEVEL=$(TOP_LEVEL)
+endif
+
+# ----------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------
 
 OWN_CHECKS := scan-check:$(PARTITION_LEVEL) scan-check:$(TOP_LEVEL) flat-timing:$(TOP_LEVEL) \
               clock-check:$(PARTITION_LEVEL) clock-check:$(TOP_LEVEL) vt-check:$(PARTITION_LEVEL) \
-              vt-check:$(TOP_LEVEL) track-check:$(TOP_LEVEL)
+              vt-check:$(TOP_LEVEL) layout-check:$(PARTITION_LEVEL) layout-check:$(TOP_LEVEL) \
+              track-check:$(TOP_LEVEL) xcheck:$(TOP_LEVEL)
 
 # Every check runs, and the summary lists each verdict.
 own-checks own-checks-fails:

@@ -64,7 +64,8 @@ design, testbench, coverage and mutant checks on both levels.
 
 `make signoff` rebuilds every level and runs the full sign-off and the
 project's own checks (`make own-checks`: scan shift, flat timing, clock
-insertion and skew, Vt mix, M6 track budget).
+insertion and skew, Vt mix, utilization and channels of the final layout,
+M6 track budget, four-state check after reset).
 
 Required tools: the machine's `signoff` command, which is the project's
 sign-off, OpenROAD, Yosys, Verilator and KLayout, the ASAP7 platform of

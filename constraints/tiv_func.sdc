@@ -41,8 +41,17 @@ if {![info exists ::sdc_without_drivers]} {
 }
 
 source /opt/signoff/sdc.tcl
-set main [at_mean_arrival clk]
+set main       [at_mean_arrival clk]
+set main_early $main
 set ring [at_mean_arrival ring_clk]
+
+# With both corners in one session, the flow names the register nearest
+# the slow mean for setup and the fast mean for hold, as sign-off does at
+# each corner alone. A reference shared by both corners was 8 to 15 ps off.
+if {[info commands corner_reference] ne ""} {
+  set main       [corner_reference clk slow]
+  set main_early [corner_reference clk fast]
+}
 
 # ----------------------------------------------------------------------
 # Main clock ports
@@ -50,17 +59,17 @@ set ring [at_mean_arrival ring_clk]
 
 # Header lanes
 set_input_delay  {*}$main -max 356 [get_ports {hdr*}]
-set_input_delay  {*}$main -min 0   [get_ports {hdr*}]
+set_input_delay  {*}$main_early -add_delay -min 0   [get_ports {hdr*}]
 
 # Verdict lanes
 set_output_delay {*}$main -max 356 [get_ports {vdt*}]
-set_output_delay {*}$main -min 0   [get_ports {vdt*}]
+set_output_delay {*}$main_early -add_delay -min 0   [get_ports {vdt*}]
 
 # Reset and scan, 40% of the period
 set_input_delay  {*}$main -max 355.2 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay  {*}$main -min 0     [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay  {*}$main_early -add_delay -min 0     [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$main -max 355.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$main -min 0     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$main_early -add_delay -min 0     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # ----------------------------------------------------------------------
 # Ring clock ports

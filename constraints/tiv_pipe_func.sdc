@@ -40,7 +40,16 @@ if {![info exists ::sdc_without_drivers]} {
 }
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+set outside       [at_mean_arrival clk]
+set outside_early $outside
+
+# With both corners in one session, the flow names the register nearest
+# the slow mean for setup and the fast mean for hold, as sign-off does at
+# each corner alone. A reference shared by both corners was 8 to 15 ps off.
+if {[info commands corner_reference] ne ""} {
+  set outside       [corner_reference clk slow]
+  set outside_early [corner_reference clk fast]
+}
 
 # ----------------------------------------------------------------------
 # Port budgets
@@ -55,22 +64,22 @@ set outside [at_mean_arrival clk]
 
 # Header lane
 set_input_delay  {*}$outside -max 485 [get_ports {hdr_valid hdr_window[*] hdr_meta[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {hdr_valid hdr_window[*] hdr_meta[*]}]
+set_input_delay  {*}$outside_early -add_delay -min 0   [get_ports {hdr_valid hdr_window[*] hdr_meta[*]}]
 
 # Verdict lane
 set_output_delay {*}$outside -max 741 [get_ports {vdt_valid vdt_verdict[*] vdt_reason[*] vdt_key[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {vdt_valid vdt_verdict[*] vdt_reason[*] vdt_key[*]}]
+set_output_delay {*}$outside_early -add_delay -min 0   [get_ports {vdt_valid vdt_verdict[*] vdt_reason[*] vdt_key[*]}]
 
 # Capture bus
 set_output_delay {*}$outside -max 700 [get_ports {cap_*}]
-set_output_delay {*}$outside -min 0   [get_ports {cap_*}]
+set_output_delay {*}$outside_early -add_delay -min 0   [get_ports {cap_*}]
 
 # Maintenance bus and reset
 set_input_delay  {*}$outside -max 700 [get_ports {mnt_* rst_n}]
-set_input_delay  {*}$outside -min 0   [get_ports {mnt_* rst_n}]
+set_input_delay  {*}$outside_early -add_delay -min 0   [get_ports {mnt_* rst_n}]
 
 # Scan, 40% of the period
 set_input_delay  {*}$outside -max 355.2 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min 0     [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside_early -add_delay -min 0     [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 355.2 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0     [get_ports {scan_out[*]}]
+set_output_delay {*}$outside_early -add_delay -min 0     [get_ports {scan_out[*]}]

@@ -70,6 +70,28 @@ proc read_physical {} {
 }
 
 # ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# The register whose clock arrival is nearest the mean at one corner, in
+# the words of set_input_delay. The constraints use it for each corner of
+# a two-corner session, where at_mean_arrival gives one register for both.
+proc corner_reference {clock corner} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict exists $found $corner]} {
+    return [at_mean_arrival $clock]
+  }
+  set pins [dict get $found $corner]
+  set mean [::clock_arrival::mean $pins]
+  set ranked {}
+  dict for {pin time} $pins {
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+  }
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  return [list -clock $clock -reference_pin $nearest]
+}
+
+# ----------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------
 
@@ -138,6 +160,41 @@ proc repair_electrical {} {
   unset_case_analysis $enable
   repair_design
   set_case_analysis 0 $enable
+}
+
+# Hold buffers on paths that miss setup at the slow corner go to LVT and
+# then SLVT, whose delays change less between corners (1.4 times from fast
+# to slow for SLVT, against 2.4 for RVT), so that the path keeps its hold
+# at the fast corner and gains at the slow one. A swap that leaves hold
+# under its margin is taken back. The cells share their footprint, so
+# nothing moves.
+proc swap_hold_buffers {setup_margin hold_margin} {
+  set swapped 0
+  set kept    0
+  set ends [find_timing_paths -scenes slow -path_delay max -slack_max $setup_margin \
+    -group_path_count 10000 -endpoint_path_count 1]
+  foreach path_end $ends {
+    set endpoint [get_pins [get_full_name [$path_end pin]]]
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [$pin instance]
+      if {![string match hold* [get_full_name $inst]]} continue
+      set cell [get_name [get_lib_cells -of_objects $inst]]
+      if {![regexp {^(BUF\S+_ASAP7_75t_)(R|L)$} $cell -> stem vt]} continue
+      foreach flavor [expr {$vt eq "R" ? {L SL} : {SL}}] {
+        if {[get_property $endpoint slack_max] >= $setup_margin} break
+        replace_cell $inst $stem$flavor
+        if {[get_property $endpoint slack_min] < $hold_margin} {
+          replace_cell $inst $cell
+          incr kept
+          break
+        }
+        set cell $stem$flavor
+        incr swapped
+      }
+    }
+  }
+  puts "hold buffers to a lower Vt: $swapped swaps, $kept taken back for hold"
 }
 
 # ----------------------------------------------------------------------

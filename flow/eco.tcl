@@ -49,6 +49,7 @@ global_route -start_incremental
 repair_electrical
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+swap_hold_buffers $eco_setup_margin $swap_hold_margin
 detailed_placement
 
 set touched 0

@@ -94,6 +94,7 @@ set hold_margin            5
 set route_setup_margin     8
 set route_hold_options     {}
 set eco_setup_margin       10
+set swap_hold_margin       3
 
 # ----------------------------------------------------------------------
 # Fill

@@ -213,6 +213,11 @@ dict for {port chains} $scan_domains {
     [$tail findITerm Y] connect $output_net
     $output_port connect $output_net
 
+    # Port buffers are held, since repair took the scan inputs' buffers out
+    # and left the ports bare.
+    $head setDoNotTouch 1
+    $tail setDoNotTouch 1
+
     puts $record [format "chain %d  %-8s %d partitions  %6d flops  first %s  last %s" \
       $chain $port [expr {$chain in $scan_partition_chains ? [llength $partitions] : 0}] \
       [llength $run] [[lindex $run 0] getName] [[lindex $run end] getName]]

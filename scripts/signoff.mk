@@ -16,7 +16,8 @@ OWN              = $(BUILD)/own
 # ----------------------------------------------------------------------
 
 # Specification targets, and the plan's split of the clock budget; the
-# track limit is the largest use of the M6 tracks over pipe 3.
+# track limit is the largest use of the M6 tracks over pipe 3, and the
+# band must hold revision B's verdict lane.
 INSERTION_LIMIT_tiv      := 595
 SKEW_LIMIT_tiv           := 100
 INSERTION_LIMIT_tiv_pipe := 250
@@ -25,6 +26,7 @@ TOP_INSERTION_LIMIT      := 300
 PIN_SPREAD_LIMIT         := 20
 SLVT_LIMIT               := 35
 TRACK_LIMIT              := 80
+BAND_LANE                := 344
 
 # Every tool run is bounded; the bound ends the environment list of a
 # run, so that it wraps the tool's command.
@@ -310,14 +312,14 @@ TRACK_NAME ?= track_budget
 track_run   = $(call layout,scripts/track_budget.tcl,own/$(TRACK_NAME),PARTITION_LEFS=$(PARTITION_LEFS) \
                 DEF=$(1) BUS_LAYER=M6 PIPE=u_pipe3 CAPTURE_PINS="cap_*" MAINTENANCE_PINS="mnt_*" \
                 REGISTER_BUS="u_reg_stage_request_mid.out_* u_reg_stage_response_east.out_*" \
-                TRACK_LIMIT=$(TRACK_LIMIT) REPORT=$(OWN)/$(TRACK_NAME).rpt $(TIME_LIMIT))
+                TRACK_LIMIT=$(TRACK_LIMIT) BAND_LANE=$(BAND_LANE) REPORT=$(OWN)/$(TRACK_NAME).rpt $(TIME_LIMIT))
 
 ifeq ($(LEVEL),$(TOP_LEVEL))
 track-check:
 	$(call require,$(TRACK_DEF) $(PARTITION_LEFS))
 	@mkdir -p $(OWN)
 	$(call track_run,$(TRACK_DEF))
-	$(call judge,$(OWN)/$(TRACK_NAME).rpt,1)
+	$(call judge,$(OWN)/$(TRACK_NAME).rpt,2)
 
 track-check-fails:
 	$(call require,$(TRACK_DEF))

@@ -48,6 +48,8 @@ foreach obstruction [$block getObstructions] {
   if {[$shape xMin] > $west || [$shape xMax] < $east} continue
   if {$band_bottom eq "" || [$shape yMin] < $band_bottom} {
     set band_bottom [$shape yMin]
+    set band_top    [$shape yMax]
+    set band_east   [$shape xMax]
   }
 }
 if {$band_bottom eq ""} {
@@ -236,4 +238,31 @@ set use [expr {100.0 * $demand / $free}]
 set verdict [expr {$use > $::env(TRACK_LIMIT) ? "FAIL" : "ok  "}]
 puts $report [format "%s  %d signals on %d free tracks, %.1f%% use  limit %.1f%%" \
   $verdict $demand $free $use $::env(TRACK_LIMIT)]
+
+# ----------------------------------------------------------------------
+# Revision-B band
+# ----------------------------------------------------------------------
+
+# The via stacks of the grid land in the band too, so the lane gets the
+# band's tracks that no supply shape blocks from pipe 3 to the east edge.
+set band_tracks {}
+foreach y [$grid getGridY] {
+  if {$y - $half >= $band_bottom && $y + $half <= $band_top} {
+    lappend band_tracks $y
+  }
+}
+set band_blocked [dict create]
+foreach shape $blockers {
+  lassign $shape x0 y0 x1 y1
+  if {$x1 <= $west || $x0 >= $band_east} continue
+  foreach y $band_tracks {
+    if {$y + $clear > $y0 && $y - $clear < $y1} {
+      dict set band_blocked $y 1
+    }
+  }
+}
+set band_free [expr {[llength $band_tracks] - [dict size $band_blocked]}]
+set verdict [expr {$band_free < $::env(BAND_LANE) ? "FAIL" : "ok  "}]
+puts $report [format "%s  %d free tracks of %d in the band for the %d-bit lane" \
+  $verdict $band_free [llength $band_tracks] $::env(BAND_LANE)]
 close $report

@@ -150,19 +150,6 @@ foreach {pattern width low high} $capture_stages {
 }
 
 # ----------------------------------------------------------------------
-# Revision-B band
-# ----------------------------------------------------------------------
-
-# M6 along the north edge of pipe 3 and of the east region is kept free
-# of base-revision signal wires for revision B's verdict lane.
-set band_top    [expr {$strip + $partition_height}]
-set band_bottom [expr {$band_top - $partition_core_margin - $revision_b_depth}]
-set band_left   [lindex $spans end 0]
-set layer       [[ord::get_db_tech] findLayer $revision_b_layer]
-odb::dbObstruction_create $block $layer [dbu $band_left] [dbu $band_bottom] \
-  [dbu $die_width] [dbu $band_top]
-
-# ----------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------
 
@@ -297,6 +284,9 @@ puts $record [format "%-22s %10.3f um" "port strips" $strip]
 puts $record [format "%-22s %10.3f um" "west strip" $west]
 puts $record [format "%-22s %10.3f um" "channels" $channel]
 puts $record [format "%-22s %10.3f um from x %.3f" "east region" [expr {$die_width - $east_left}] $east_left]
+# The revision-B band is closed on M6 once the grid stands.
+set band_top    [expr {$strip + $partition_height}]
+set band_bottom [expr {$band_top - $partition_core_margin - $revision_b_depth}]
 puts $record [format "%-22s %10.3f to %.3f um" "revision-B band" $band_bottom $band_top]
 close $record
 

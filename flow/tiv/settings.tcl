@@ -75,6 +75,7 @@ set m8_strap_width      1.6
 set m8_strap_pitch      10.0
 set m8_strap_offset     2.0
 set m8_via_rows         2
+set stack_cut_pitch     {0.078 0.078}
 set m9_strap_width      1.6
 set m9_strap_pitch      40.0
 set m9_strap_offset     10.0
@@ -118,6 +119,7 @@ set hold_margin         5
 set route_setup_margin  8
 set route_hold_options  -hold_missed_only
 set eco_setup_margin    10
+set swap_hold_margin    3
 
 # ----------------------------------------------------------------------
 # Fill

@@ -42,7 +42,7 @@ set capture_stages      {u_capture_register* 12.0 20.0 121.0}
 # Capture bus repeaters: the cell, the partitions' pins, and for pipes 0
 # to 2 the band of heights that each bus keeps to over the partitions,
 # above the maintenance pins.
-set bus_repeater        BUFx4_ASAP7_75t_R
+set bus_repeater        BUFx4_ASAP7_75t_L
 set bus_pattern         cap_*
 set bus_bands           {20.0 54.0 54.0 88.0 88.0 121.0}
 

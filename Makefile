@@ -16,7 +16,7 @@ export QT_QPA_PLATFORM := offscreen
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts global-route route gds views layout checks checks-fail floorplan-check floorplan-check-fails \
-        ci ci-flow ci-signoff equivalence-check early early-synth picture clean-level FORCE
+        ci ci-flow ci-signoff equivalence-check early early-synth picture partition-sources clean-level FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------
@@ -196,6 +196,15 @@ layout:
 	$(MAKE) --no-print-directory gds views LEVEL=tiv_pipe
 	$(MAKE) --no-print-directory gds LEVEL=tiv
 
+# Supply sources of the partition's sign-off: the landings of the top's
+# via stacks on the partition's M5 straps, common to every copy.
+SOURCES_FILE ?= signoff/tiv_pipe_sources.toml
+
+partition-sources:
+	$(MAKE) --no-print-directory LEVEL=tiv $(BUILD_ROOT)/tiv/2_2_power_grid.odb
+	$(call layout,scripts/partition_sources.tcl,partition_sources,DATABASE=$(BUILD_ROOT)/tiv/2_2_power_grid.odb \
+	  PARTITION=tiv_pipe LANDING_LAYER=M5 OUTPUT=$(SOURCES_FILE))
+
 checks: $(BUILD)/3_place.odb
 	$(call layout,flow/checks.tcl,3_place_checks_func,CHECK_STAGE=3_place CHECK_MODE=func)
 	$(call layout,flow/checks.tcl,3_place_checks_shift,CHECK_STAGE=3_place CHECK_MODE=shift)
@@ -279,6 +288,9 @@ include scripts/signoff.mk
 # run to the end, and the target fails if any of them failed.
 .PHONY: signoff
 signoff: layout
+	@$(MAKE) --no-print-directory partition-sources SOURCES_FILE=$(BUILD_ROOT)/tiv_pipe_sources.toml
+	@cmp -s $(BUILD_ROOT)/tiv_pipe_sources.toml signoff/tiv_pipe_sources.toml \
+	  || { echo "signoff/tiv_pipe_sources.toml differs from the top's grid: make partition-sources"; exit 1; }
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || status=1; done; \
 	$(MAKE) --no-print-directory own-checks FINAL_STAGE=6_final PARASITICS=extracted || status=1; \

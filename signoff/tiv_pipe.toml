@@ -2,7 +2,9 @@
 # tiv_pipe.toml: sign-off configuration of the pipe partition
 # ----------------------------------------------------------------------
 
-include = "signoff/tiv_pipe.limits.toml"
+# The supply sources are the top grid's via landings on the M5 straps,
+# written by make partition-sources.
+include = ["signoff/tiv_pipe.limits.toml", "signoff/tiv_pipe_sources.toml"]
 design  = "designs/tiv_pipe.json"
 
 [files]

@@ -247,10 +247,15 @@ early: $(BUILD)/3_place.odb
 early-synth: $(BUILD)/1_synth.v $(PARTITION)
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/1_synth.v
 
-picture: $(BUILD)/3_place.odb
+# Pictures of the placed (PICTURE_STAGE=3_place) or the routed layout
+PICTURE_STAGE      ?= 6_final
+PICTURE_RESOLUTION ?= 0.1
+picture_name        = $(if $(filter 3_place,$(PICTURE_STAGE)),place,routed)
+
+picture: $(BUILD)/$(PICTURE_STAGE).odb
 	@mkdir -p doc/images
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/3_place.def PICTURE_LEFS="$(filter %.lef,$(PARTITION))" \
-	  PICTURE_RESOLUTION=0.1 PICTURE_PNG=doc/images/$(LEVEL)_place.png \
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_LEFS="$(filter %.lef,$(PARTITION))" \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=doc/images/$(LEVEL)_$(picture_name).png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 

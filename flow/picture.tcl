@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# picture.tcl: PNG of a placed level from its DEF
+# picture.tcl: PNG of a level from its DEF
 # ----------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)

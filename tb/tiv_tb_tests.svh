@@ -335,7 +335,8 @@
     endtask
 
     // ------------------------------------------------------------------------
-    // Prefix lengths: each prefix through many lengths, every bit flipped
+    // Prefix lengths: every bit flipped at many lengths, then each prefix alone
+    // at its boundaries
     // ------------------------------------------------------------------------
 
     static task test_prefixes();
@@ -376,6 +377,63 @@
                 martian_case(p, 1'b1, side == 0, address);
           end
         wait_queues();
+      end
+      wait_cycles(20);
+      prefix_boundaries();
+    endtask
+
+    // Boundary probes of one prefix
+    static task boundary_probes(bit ipv6, int width, bit [127:0] value, int length);
+      bit [127:0] probes [$];
+      int         kept    = (length > width) ? width : length;
+      bit [127:0] address = value;
+      probes.push_back(value);
+      for (int b = 0; b < width - kept; b++)
+        address[b] = ~address[b];
+      probes.push_back(address);
+      for (int depth = 1; depth <= 2; depth++) begin
+        if (kept >= depth)
+          probes.push_back(value ^ (128'd1 << (width - kept + depth - 1)));
+        if (kept + depth <= width)
+          probes.push_back(value ^ (128'd1 << (width - kept - depth)));
+      end
+      for (int i = 0; i < 2 && kept > 2; i++)
+        probes.push_back(value ^ (128'd1 << (width - kept + 2 + rng.below(kept - 2))));
+      foreach (probes[k])
+        for (int side = 0; side < 2; side++)
+          for (int p = 0; p < 4; p++)
+            martian_case(p, ipv6, side == 0, probes[k]);
+      wait_queues();
+    endtask
+
+    // Each slot is enabled alone, so that no other prefix hides a wrong
+    // compare. Odd lengths are enough, because length n tests the compares
+    // against n - 1 and n, and so a wrong low bit of either operand.
+    static task prefix_boundaries();
+      bit [31:0]  value4;
+      bit [127:0] value6;
+      for (int i = 0; i < PREFIXES4; i++)
+        config_write(4'hF, CONFIG_PREFIX4_BASE + 8'(i), '0);
+      for (int j = 0; j < PREFIXES6; j++)
+        config_write(4'hF, CONFIG_PREFIX6_CTRL + 8'(j), '0);
+
+      for (int i = 0; i < PREFIXES4; i++) begin
+        value4 = stimulus::plain_address4(rng);
+        for (int length = 1; length <= 33; length += 2) begin
+          config_write(4'hF, CONFIG_PREFIX4_BASE + 8'(i), {88'd0, 2'b11, 6'(length), value4});
+          boundary_probes(1'b0, 32, {96'd0, value4}, length);
+        end
+        config_write(4'hF, CONFIG_PREFIX4_BASE + 8'(i), '0);
+      end
+
+      for (int j = 0; j < PREFIXES6; j++) begin
+        value6 = stimulus::plain_address6(rng);
+        config_write(4'hF, CONFIG_PREFIX6_VALUE + 8'(j), value6);
+        for (int length = 1; length <= 129; length += 2) begin
+          config_write(4'hF, CONFIG_PREFIX6_CTRL + 8'(j), {118'd0, 2'b11, 8'(length)});
+          boundary_probes(1'b1, 128, value6, length);
+        end
+        config_write(4'hF, CONFIG_PREFIX6_CTRL + 8'(j), '0);
       end
       wait_cycles(20);
     endtask

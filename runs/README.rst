@@ -12,10 +12,12 @@ Layout runs
 
 Each run that reached a stage of the layout is listed below, newest last.
 Slacks are setup at SS with ideal clocks until the clock tree exists, in
-ps. Hold is not timed before the clock tree. Overflow is the share of global
-routing edges over capacity, where a global route was run. Cells exclude
-taps and macros. A record of each run that decided something is beside
-this file.
+ps, and the flow's final report at SS (setup) and FF (hold) once routed.
+Hold is not timed before the clock tree. Overflow is the share of global
+routing edges over capacity, or a count of edges short of tracks (e)
+after global routing repair. DRC counts the router's violations. Cells
+exclude taps, fill and macros. A record of each run that decided something
+is beside this file.
 
 .. table:: Runs
 
@@ -28,6 +30,12 @@ this file.
    P3       tiv_pipe  maintenance bus registered at the pins  place    +18.5       0       n/a       n/a    n/a     25,403, 9,674 placed
    T2       tiv       top RTL with review answers             place    -46.6       -1,339  n/a       n/a    n/a     about 42,900
    T3       tiv       bucket take selects registered sums     place    -14.8       -44     n/a       n/a    n/a     42,934, 85,011 placed
+   P4       tiv_pipe  first route, GDS and views              GDS      -0.9        -1      +4.3      30 e   0       28,738, 10,074
+   T4       tiv       first route with the clock trunk        GDS      +9.6        0       +5.2      1 e    0       55,643, 86,248
+   P5       tiv_pipe  port references per corner, Vt swap     GDS      -0.6        -1      +1.4      3 e    0       28,793, 10,025
+   T5       tiv       band via stacks, cut pitch, scan ports  GDS      +28.2       0       +5.0      1 e    0       53,587, 86,078
+   T6       tiv       LVT capture-bus repeaters               GDS      +22.1       0       +5.4      47 e   0       53,457, 86,096
+   T7       tiv       M9 every 20 um, three-row via stacks    GDS      +26.2       0       +5.1      1 e    0       51,091, 85,882
    =======  ========  ======================================  =======  ==========  ======  ========  =====  ======  ========================
 
 2. Records
@@ -35,7 +43,12 @@ this file.
 
 The records are ``flow-power-grid.rst`` (the partition's grid),
 ``flow-scan-enable.rst`` (timing of the scan enable),
-``flow-partition-place.rst`` (run P1) and ``flow-top-place.rst`` (run T1).
+``flow-partition-place.rst`` (run P1), ``flow-top-place.rst`` (run T1),
+``flow-partition-route.rst`` (run P4), ``flow-top-route.rst`` (run T4),
+``flow-closure.rst`` (runs P5 and T5 to T7, with sign-off's figures
+beside the flow's) and ``own-checks-routed.rst`` (the project's own checks).
+``signoff-tiv_pipe.txt`` and ``signoff-tiv.txt`` hold the console output
+of the last whole sign-off run of each level (P5 and T7).
 Runs P2, P3, T2 and T3 are described in their commit messages and below.
 
 P2 and P3. With 16 IPv4 and 4 IPv6 prefixes the partition placed 25,403

@@ -95,7 +95,34 @@ against 40 ps at SS, at both levels, and its insertion from its own port is
 243 ps, because that figure starts at the first cells inside the pin,
 not at a port. At FF both pass (39.0 ps skew, 182.2 ps insertion).
 
-3. Bad cases
+3. Final layouts
+================
+
+The same checks ran again on the final layouts (partition run P5 and top
+run T7), and every one passed. The partition's tree came out differently
+in P5, which met its limits. The table below gives the figures.
+
+.. table:: Own checks on runs P5 and T7
+
+   ===================================  ===================================  ===============
+   Check                                Figure                               Limit
+   ===================================  ===================================  ===============
+   Scan shift                           0 wrong bits in every chain          0
+   Flat setup, SS (func)                +26.2 ps                             0 ps
+   Flat hold, FF (func and shift)       +5.0 ps, ``hdr3_window[248]``        0 ps
+   Partition clock, SS                  218.5 ps insertion, 23.8 ps skew     250 ps, 40 ps
+   Top clock flat from ``clk``, SS      484.1 ps insertion, 36.4 ps skew     595 ps, 100 ps
+   Top to the partition pins, SS        264.6 to 269.6 ps, 5.0 ps apart      300 ps, 20 ps
+   SLVT share                           12.2% partition, 15.5% top, 13.2%    35%
+                                        flat
+   Partition utilization                0.558                                0.50 to 0.57
+   Channels                             11.952 um                            12 um
+   M6 tracks over pipe 3                1,310 on 1,728 free tracks, 75.8%    80%
+   Free M6 tracks in the band           487 of 516                           344
+   Four-state after reset               none unknown, RTL and netlists       none
+   ===================================  ===================================  ===============
+
+4. Bad cases
 ============
 
 Each check failed on its bad cases, as the table below shows.
@@ -119,11 +146,12 @@ Each check failed on its bad cases, as the table below shows.
    ``layout_wide_channel.sed``         channel ``u_pipe2`` to ``u_pipe3`` 21.984 um
    ``tracks_full_via_stacks.sed``      1,310 signals on 1,232 free tracks, 106.3%
    ``tracks_no_band.sed``              the run stops, no revision-B band on M6
+   ``tracks_short_band.sed``           327 free tracks of 343 in the band, for the 344-bit lane
    ``xcheck_valid_held.sed``           284 unknown outputs in the RTL
    ``xcheck_reset_cut.sed``            93,170 unknown outputs in the routed netlists
    ==================================  =============================================================
 
-4. Not checked
+5. Not checked
 ==============
 
 Clock-pin slew is not checked, because no constraint file sets

@@ -39,12 +39,12 @@ and the test or run that covers it.
      - The verdict lane misses revision B's 445 ps by about 85 ps, and against the port's own clock edge the insertion alone misses.
      - serious
      - Port delays count from the mean clock arrival. The partition keeps 120 ps and the top 230 ps.
-     - Partition timing with the revision-B budgets. Revision-B top timing (not yet run).
+     - Partition sign-off with the revision-B budgets (run P5, passing). Revision-B top timing (not yet run).
    * - 4
      - The revision-B band has no room for the power via stacks that cross it.
      - serious
      - The band is 344 tracks plus those under the crossing straps (about 32 um), reserved before routing.
-     - Floorplan check of the reserved band. Revision-B routing (not yet run).
+     - Floorplan check of the reserved band, and the track check's count of free band tracks against the 344-bit lane (493 of 516, run T6). Revision-B routing (not yet run).
    * - 5
      - A synchronous reset misses registers behind a closed clock gate.
      - serious
@@ -74,7 +74,7 @@ and the test or run that covers it.
      - The partition's M5 drop is counted by neither level.
      - moderate
      - The partition's drop analysis takes its sources at the top's via landings.
-     - Partition and top IR drop at sign-off (not yet run).
+     - Partition IR drop at sign-off fed at the 510 VDD and 525 VSS landings that every copy has (0.33% against 1%, run P5), and the top's IR drop at sign-off, which misses its 2% at the partitions' centres (2.26%, run T7).
    * - 11
      - The ring node accepts a request just after a main reset.
      - moderate
@@ -89,7 +89,7 @@ and the test or run that covers it.
      - By the plan's own track density the M6 buses do not fit over pipe 3 (about 1,270 usable tracks below the band against 1,330 wires).
      - serious
      - The via stacks from M8 to the partition straps are narrowed to about 0.4 um, which leaves about 1,764 tracks below the band (75% use).
-     - Track count over pipe 3 from the top's grid, and top global routing (not yet run).
+     - Track count over pipe 3 from the top's grid (74.5%, run T6), and the top's global and detailed routing (run T6, no router violation).
    * - 14
      - Drop records that arrive while the capture memories are cleared are lost uncounted or erased.
      - serious
@@ -100,5 +100,5 @@ and the test or run that covers it.
 =========
 
 The results of the covering tests and runs are kept in the README's results
-table and in the run records. A covering run marked as not yet run belongs to
-the routed and signed-off stages of the flow.
+table and in the run records. The runs marked as not yet run belong to
+revision B.

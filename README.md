@@ -8,51 +8,65 @@ The block is built in ASAP7 as one hardened partition, `tiv_pipe`, placed
 four times, and a top level, `tiv`, with the register-ring node, the binding
 engine and the drop capture.
 
-![Placed partition](doc/images/tiv_pipe_place.png)
+![Routed top level with its four partitions](doc/images/tiv_routed.png)
 
 ## Status
 
-The design is not signed off. Both levels meet the placement timing target
-and have been taken through the clock tree, routing and GDS. The
-partition's whole sign-off run fails on the items listed in
-`signoff/pending`. The top's whole sign-off run has not been completed:
-its structure check fails on 12 undriven repair-buffer inputs, and its
-clock tree misses the skew target by far. The RTL is not frozen.
+The design is not signed off. Both levels are routed and merged to GDS by
+`make layout`. The partition's whole sign-off run passes (SIGNOFF PASS,
+run P5). The top's whole run is SIGNOFF OPEN (run T7): 28 checks pass,
+and the static IR drop misses its 2% at the partitions' centres (2.26% on
+VDD, 2.01% on VSS), which stands in `signoff/pending` with its cause. The
+project's own checks pass on both routed levels.
+
+The RTL is frozen. From here an RTL change needs a reason from a report,
+a review or a failing test.
+
+The block's outline is 632.664 um by 159.840 um (101,125 um2): four
+partitions of 122.688 um by 151.200 um at about 53% utilization, 4.320 um
+port strips north and south, a 6.048 um west strip, three 11.952 um
+channels and a 100.008 um east region for the capture memories.
 
 ## Results
 
-Each figure names the run that made it. Runs P and T are layout runs in
-`runs/README.rst`, S1 is the partition's first whole sign-off run
-(`runs/flow-partition-route.rst`), and R1 the top's first route
-(`runs/flow-top-route.rst`).
+Each figure names the run that made it and the commit that builds it.
+Runs P and T are layout runs in `runs/README.rst`; figures after routing
+are sign-off's unless marked as the project's own checks (own).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition cells, placed (taps aside) | about 26,000 | 25,403 (16 and 4 prefixes) | P3 |
-| Top cells, placed (taps aside) | about 14,000 | 42,934 (30,147 after synthesis) | T3 |
-| Block cells, placed | about 118,000 | 144,546 | P3, T3 |
-| Placed setup WNS at SS, `tiv_pipe` | at least -44 ps | +18.5 ps, TNS 0 | P3 |
-| Placed setup WNS at SS, `tiv` | at least -44 ps | -14.8 ps, TNS -44 ps | T3 |
-| Routed setup and hold, `tiv_pipe` | 0 ps | +6.4 ps (SS), +1.8 ps (FF) | S1 |
-| Clock insertion and skew, `tiv_pipe` | 250 ps and 40 ps | 203 ps and 26 ps (SS) | S1 |
-| Routed setup and hold, `tiv` (own views) | 0 ps | +9.6 ps (SS), +5.2 ps (FF) | R1 |
-| Clock insertion and skew, `tiv` (its registers and the partition pins) | 595 ps and 100 ps flat | 586 ps and 341 ps (SS, not flat) | R1 |
-| Partition utilization | 53% | 53.9% placed, 55.8% routed | P3, S1 |
-| Channels | at most 12 um | 11.952 um | T3 |
-| SLVT share | at most 35% | 6.0% partition, 10.5% top, 7.3% block | P3, T3 |
-| Static IR drop, `tiv_pipe` | at most 1% | 0.25% | S1 |
-| M6 use over pipe 3 (review finding 13) | at most 80% | 74.1% (1,310 wires, 1,767 tracks) | T3 |
+| Partition cells (taps and fill aside) | about 26,000 | 25,403 placed, 28,793 routed | P3, P5 21097b2 |
+| Top cells (taps and fill aside) | about 30,000 after synthesis | 30,140 after synthesis, 51,091 routed | T7 b996c28 |
+| Block cells, routed | about 145,000 placed | 166,263 (144,546 placed) | P5, T7 b996c28 |
+| Setup and hold, `tiv_pipe` | 0 ps | +3.7 ps (SS), +2.3 ps (FF) | P5 21097b2 |
+| Setup and hold, `tiv` (partition views) | 0 ps | +33.8 ps (SS), +3.5 ps (FF) | T7 b996c28 |
+| Flat setup and hold across the hierarchy | 0 ps | +26.2 ps (SS), +5.0 ps (FF), own | T7 b996c28 |
+| Clock insertion and skew inside a partition | 250 ps and 40 ps | 218.5 ps and 23.8 ps (SS), own | P5 21097b2 |
+| Clock insertion and skew, flat from `clk` | 595 ps and 100 ps | 484.1 ps and 36.4 ps (SS), own | T7 b996c28 |
+| Clock arrival at the partition pins | 300 ps, within 20 ps | 264.6 to 269.6 ps, 5.0 ps apart (SS), own | T7 b996c28 |
+| Partition utilization | 53% | 55.8% routed, own | P5 21097b2 |
+| Channels | at most 12 um | 11.952 um, own | T7 b996c28 |
+| SLVT share | at most 35% | 12.2% partition, 15.5% top, 13.2% flat, own | P5, T7 b996c28 |
+| Static IR drop, `tiv_pipe` (at the top's via landings) | at most 1% | 0.33% | P5 21097b2 |
+| Static IR drop, `tiv` | at most 2% | 2.26% VDD, 2.01% VSS, open | T7 b996c28 |
+| DRC and router violations | none beyond a stock block | 0 router violations, no DRC marker beyond a stock block's | P5, T7 b996c28 |
+| M6 use over pipe 3 | at most 80% | 75.8% (1,310 wires, 1,728 tracks), own | T7 b996c28 |
+| Free M6 tracks in the revision-B band | 344 | 487 of 516, own | T7 b996c28 |
+| Scan shift through every chain | no bit lost | 0 lost, own | P5, T7 b996c28 |
+| Control outputs after reset | none unknown | none, RTL and both netlists, own | P5, T7 b996c28 |
+| Power at the workload (TT) | none set | 28.2 mW partition, 138.4 mW top with the four copies | P5, T7 b996c28 |
 | Verdicts per cycle (workload) | 4.0 | 4.0 | bench |
 | Latency | 9 cycles | 9 | bench |
-| Line and branch coverage | 90% | 99.7% and 99.4% (top), 100% (partition) | bench |
-| Mutants caught | 85% and 70% | top 29/30, 18/20; partition 27/30, 18/20 | bench |
+| Line and branch coverage | 90% | 99.7% and 99.4% (top), 100% and 100% (partition) | bench |
+| Mutants caught | 85% and 70% | 29/30 and 18/20 (top), 27/30 and 18/20 (partition) | bench |
 
-The top is about twice the planned 14,000 cells. Most of it is the 90
-loss counters of 24 bits, which count up to four records a cycle, and the
-18 token buckets, which the plan's estimate did not count. The planned top
-size is corrected to about 30,000 cells after synthesis and 43,000 placed,
-and the block to about 145,000 placed cells. The partition meets its
-planned size with the prefix counts at the upper end of their range.
+The top is about twice the plan's first estimate of 14,000 cells. Most of
+it is the 90 loss counters of 24 bits, which count up to four records a
+cycle, and the 18 token buckets, which that estimate did not count. The
+planned top size is corrected to about 30,000 cells after synthesis. The
+routed counts include the clock trees, the 2,166 capture-bus repeaters and
+the hold buffers. The partition meets its planned size with the prefix
+counts at the upper end of their range.
 
 ## Building and testing
 

@@ -44,7 +44,7 @@ and the test or run that covers it.
      - The revision-B band has no room for the power via stacks that cross it.
      - serious
      - The band is 344 tracks plus those under the crossing straps (about 32 um), reserved before routing.
-     - Floorplan check of the reserved band, and the track check's count of free band tracks against the 344-bit lane (493 of 516, run T6). Revision-B routing (not yet run).
+     - Floorplan check of the reserved band, and the track check's count of free band tracks against the 344-bit lane (480 of 516, run T8). Revision-B routing (not yet run).
    * - 5
      - A synchronous reset misses registers behind a closed clock gate.
      - serious
@@ -74,7 +74,7 @@ and the test or run that covers it.
      - The partition's M5 drop is counted by neither level.
      - moderate
      - The partition's drop analysis takes its sources at the top's via landings.
-     - Partition IR drop at sign-off fed at the 510 VDD and 525 VSS landings that every copy has (0.33% against 1%, run P5), and the top's IR drop at sign-off, which misses its 2% at the partitions' centres (2.26%, run T7).
+     - Partition IR drop at sign-off fed at the 510 VDD and 525 VSS landings that every copy has (0.33% against 1%, run P5), and the top's IR drop at sign-off with each copy's own power (1.98% on VDD against 2%, run T8).
    * - 11
      - The ring node accepts a request just after a main reset.
      - moderate
@@ -89,7 +89,7 @@ and the test or run that covers it.
      - By the plan's own track density the M6 buses do not fit over pipe 3 (about 1,270 usable tracks below the band against 1,330 wires).
      - serious
      - The via stacks from M8 to the partition straps are narrowed to about 0.4 um, which leaves about 1,764 tracks below the band (75% use).
-     - Track count over pipe 3 from the top's grid (74.5%, run T6), and the top's global and detailed routing (run T6, no router violation).
+     - Track count over pipe 3 from the top's grid (76.9%, run T8), and the top's global and detailed routing (run T8, no router violation).
    * - 14
      - Drop records that arrive while the capture memories are cleared are lost uncounted or erased.
      - serious

@@ -10,13 +10,13 @@ Run record: sign-off closure of both levels
 1. What was run
 ===============
 
-``make layout`` took both levels from synthesis to the merged GDS three
-times (runs P5, T5, T6 and T7 in the table of runs), each stage with 4
-threads, and ``signoff run`` judged the results in whole runs. The first
-whole runs (P4 and T4) had failed on the partition's maintenance inputs,
-the top's scan port buffers, the top's VSS drop, 3,504 V6 spacing markers
-and one capture-bus path. The partition takes about 3 minutes to GDS and
-its views, and the top about 7.
+``make layout`` took both levels from synthesis to the merged GDS in runs
+P5 and T5 to T8 of the table of runs, each stage with 4 threads, and
+``signoff run`` judged the results in whole runs. The first whole runs (P4
+and T4) had failed on the partition's maintenance inputs, the top's scan
+port buffers, the top's VSS drop, 3,504 V6 spacing markers and one
+capture-bus path. The partition takes about 3 minutes to GDS and its
+views, and the top about 7.
 
 2. Partition: maintenance inputs
 ================================
@@ -114,8 +114,8 @@ of strap to the nearest landing, and the same through its via stack.
    M5  (70.428, 77.000) to M6                  0.607 mA
 
 With 0.463 ohm a square on M5 and 28.2 ohm through V5, V6 and V7 for one
-cut, the strap and a two-row stack take about 15 mV of the 20. Three
-attempts were made on that path.
+cut, the strap and a two-row stack take about 15 mV of the 20. Four attempts
+were made on that path, and the last is kept.
 
 .. table:: Attempts on the drop at the partitions
 
@@ -123,15 +123,18 @@ attempts were made on that path.
    Attempt                                   VDD         VSS         Result
    ========================================  ==========  ==========  =====================================
    T6, M9 every 40 um, stacks of two rows     2.88%       2.60%       as routed
-   T7, M9 every 20 um, stacks of three rows   2.26%       2.01%       kept; M6 use over pipe 3 75.8%
+   T7, M9 every 20 um, stacks of three rows   2.26%       2.01%       M6 use over pipe 3 75.8%
    Partition straps 0.216 um wide             not run     not run     8 M4 spacing markers at an SRAM edge,
                                                                       18 and a hold miss with the straps
                                                                       moved off it
    Partition straps every 2.7 um              not run     not run     180 router violations
+   T8, M9 every 10 um, stacks of four rows    1.98%       1.72%       kept; M6 use over pipe 3 76.9%,
+                                                                      480 free tracks in the band
    ========================================  ==========  ==========  =====================================
 
 The partition's own analysis, with its cells' current where the cells
-are, gives 0.33%. The miss stands in the pending list.
+are, gives 0.33%. T8 meets the 2% with 0.02% to spare on VDD. The wider
+and denser partition straps were not kept.
 
 6. Results
 ==========
@@ -150,6 +153,7 @@ each run, setup at the slow corner and hold at the fast corner.
    T5     tiv       +28.2 / -1.8    +5.0 / +3.9     1.17%       0 judged     FAIL, setup
    T6     tiv       +22.1 / +24.8   +5.4 / +2.2     2.88% VDD   0 judged     FAIL, ir only (28 passed)
    T7     tiv       +26.2 / +33.8   +5.1 / +3.5     2.26% VDD   0 judged     OPEN, ir only (28 passed)
+   T8     tiv       +30.6 / +32.5   +5.1 / +4.4     1.98% VDD   0 judged     PASS, 29 checks
    =====  ========  ==============  ==============  ==========  ===========  ==================================
 
 Each pair gives the flow's figure and then sign-off's. The partition's IR

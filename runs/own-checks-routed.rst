@@ -99,26 +99,26 @@ not at a port. At FF both pass (39.0 ps skew, 182.2 ps insertion).
 ================
 
 The same checks ran again on the final layouts (partition run P5 and top
-run T7), and every one passed. The partition's tree came out differently
+run T8), and every one passed. The partition's tree came out differently
 in P5, which met its limits. The table below gives the figures.
 
-.. table:: Own checks on runs P5 and T7
+.. table:: Own checks on runs P5 and T8
 
    ===================================  ===================================  ===============
    Check                                Figure                               Limit
    ===================================  ===================================  ===============
    Scan shift                           0 wrong bits in every chain          0
-   Flat setup, SS (func)                +26.2 ps                             0 ps
-   Flat hold, FF (func and shift)       +5.0 ps, ``hdr3_window[248]``        0 ps
+   Flat setup, SS (func)                +30.6 ps                             0 ps
+   Flat hold, FF (func and shift)       +5.1 ps, ``u_drop_capture``          0 ps
    Partition clock, SS                  218.5 ps insertion, 23.8 ps skew     250 ps, 40 ps
-   Top clock flat from ``clk``, SS      484.1 ps insertion, 36.4 ps skew     595 ps, 100 ps
-   Top to the partition pins, SS        264.6 to 269.6 ps, 5.0 ps apart      300 ps, 20 ps
-   SLVT share                           12.2% partition, 15.5% top, 13.2%    35%
+   Top clock flat from ``clk``, SS      467.9 ps insertion, 40.7 ps skew     595 ps, 100 ps
+   Top to the partition pins, SS        243.8 to 253.2 ps, 9.4 ps apart      300 ps, 20 ps
+   SLVT share                           12.2% partition, 14.3% top, 12.9%    35%
                                         flat
    Partition utilization                0.558                                0.50 to 0.57
    Channels                             11.952 um                            12 um
-   M6 tracks over pipe 3                1,310 on 1,728 free tracks, 75.8%    80%
-   Free M6 tracks in the band           487 of 516                           344
+   M6 tracks over pipe 3                1,310 on 1,704 free tracks, 76.9%    80%
+   Free M6 tracks in the band           480 of 516                           344
    Four-state after reset               none unknown, RTL and netlists       none
    ===================================  ===================================  ===============
 

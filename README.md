@@ -12,12 +12,10 @@ engine and the drop capture.
 
 ## Status
 
-The design is not signed off. Both levels are routed and merged to GDS by
-`make layout`. The partition's whole sign-off run passes (SIGNOFF PASS,
-run P5). The top's whole run is SIGNOFF OPEN (run T7): 28 checks pass,
-and the static IR drop misses its 2% at the partitions' centres (2.26% on
-VDD, 2.01% on VSS), which stands in `signoff/pending` with its cause. The
-project's own checks pass on both routed levels.
+Both levels are signed off. `make layout` takes them from RTL to a merged
+GDS, and the whole sign-off run of each gives SIGNOFF PASS: the partition
+with 27 checks (run P5) and the top with 29 (run T8). The project's own
+checks pass on both routed levels. Revision B, the ECO, is not started.
 
 The RTL is frozen. From here an RTL change needs a reason from a report,
 a review or a failing test.
@@ -36,25 +34,25 @@ are sign-off's unless marked as the project's own checks (own).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition cells (taps and fill aside) | about 26,000 | 25,403 placed, 28,793 routed | P3, P5 21097b2 |
-| Top cells (taps and fill aside) | about 30,000 after synthesis | 30,140 after synthesis, 51,091 routed | T7 b996c28 |
-| Block cells, routed | about 145,000 placed | 166,263 (144,546 placed) | P5, T7 b996c28 |
+| Top cells (taps and fill aside) | about 30,000 after synthesis | 30,140 after synthesis, 52,999 routed | T8 e6570ca |
+| Block cells, routed | about 145,000 placed | 168,171 (144,546 placed) | P5, T8 e6570ca |
 | Setup and hold, `tiv_pipe` | 0 ps | +3.7 ps (SS), +2.3 ps (FF) | P5 21097b2 |
-| Setup and hold, `tiv` (partition views) | 0 ps | +33.8 ps (SS), +3.5 ps (FF) | T7 b996c28 |
-| Flat setup and hold across the hierarchy | 0 ps | +26.2 ps (SS), +5.0 ps (FF), own | T7 b996c28 |
+| Setup and hold, `tiv` (partition views) | 0 ps | +32.5 ps (SS), +4.4 ps (FF) | T8 e6570ca |
+| Flat setup and hold across the hierarchy | 0 ps | +30.6 ps (SS), +5.1 ps (FF), own | T8 e6570ca |
 | Clock insertion and skew inside a partition | 250 ps and 40 ps | 218.5 ps and 23.8 ps (SS), own | P5 21097b2 |
-| Clock insertion and skew, flat from `clk` | 595 ps and 100 ps | 484.1 ps and 36.4 ps (SS), own | T7 b996c28 |
-| Clock arrival at the partition pins | 300 ps, within 20 ps | 264.6 to 269.6 ps, 5.0 ps apart (SS), own | T7 b996c28 |
+| Clock insertion and skew, flat from `clk` | 595 ps and 100 ps | 467.9 ps and 40.7 ps (SS), own | T8 e6570ca |
+| Clock arrival at the partition pins | 300 ps, within 20 ps | 243.8 to 253.2 ps, 9.4 ps apart (SS), own | T8 e6570ca |
 | Partition utilization | 53% | 55.8% routed, own | P5 21097b2 |
-| Channels | at most 12 um | 11.952 um, own | T7 b996c28 |
-| SLVT share | at most 35% | 12.2% partition, 15.5% top, 13.2% flat, own | P5, T7 b996c28 |
+| Channels | at most 12 um | 11.952 um, own | T8 e6570ca |
+| SLVT share | at most 35% | 12.2% partition, 14.3% top, 12.9% flat, own | P5, T8 e6570ca |
 | Static IR drop, `tiv_pipe` (at the top's via landings) | at most 1% | 0.33% | P5 21097b2 |
-| Static IR drop, `tiv` | at most 2% | 2.26% VDD, 2.01% VSS, open | T7 b996c28 |
-| DRC and router violations | none beyond a stock block | 0 router violations, no DRC marker beyond a stock block's | P5, T7 b996c28 |
-| M6 use over pipe 3 | at most 80% | 75.8% (1,310 wires, 1,728 tracks), own | T7 b996c28 |
-| Free M6 tracks in the revision-B band | 344 | 487 of 516, own | T7 b996c28 |
-| Scan shift through every chain | no bit lost | 0 lost, own | P5, T7 b996c28 |
-| Control outputs after reset | none unknown | none, RTL and both netlists, own | P5, T7 b996c28 |
-| Power at the workload (TT) | none set | 28.2 mW partition, 138.4 mW top with the four copies | P5, T7 b996c28 |
+| Static IR drop, `tiv` (each copy at its own power) | at most 2% | 1.98% VDD, 1.72% VSS | T8 e6570ca |
+| DRC and router violations | none beyond a stock block | 0 router violations, no DRC marker beyond a stock block's | P5, T8 e6570ca |
+| M6 use over pipe 3 | at most 80% | 76.9% (1,310 wires, 1,704 tracks), own | T8 e6570ca |
+| Free M6 tracks in the revision-B band | 344 | 480 of 516, own | T8 e6570ca |
+| Scan shift through every chain | no bit lost | 0 lost, own | P5, T8 e6570ca |
+| Control outputs after reset | none unknown | none, RTL and both netlists, own | P5, T8 e6570ca |
+| Power at the workload (TT) | none set | 28.2 mW partition, 138.5 mW top with the four copies | P5, T8 e6570ca |
 | Verdicts per cycle (workload) | 4.0 | 4.0 | bench |
 | Latency | 9 cycles | 9 | bench |
 | Line and branch coverage | 90% | 99.7% and 99.4% (top), 100% and 100% (partition) | bench |

@@ -164,7 +164,7 @@ windows.
 7. Not checked
 ==============
 
-The revision-B lane itself is not routed, so the band's 487 free tracks
+The revision-B lane itself is not routed, so the band's 480 free tracks
 are a count, not a route. Global routing of the top ended with a few
 gcell edges one track short, which detailed routing closed with no
 violation.

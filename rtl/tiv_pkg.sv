@@ -21,6 +21,18 @@ package tiv_pkg;
   localparam int CLEAR_CYCLES = 256;
 
   // --------------------------------------------------------------------------
+  // Revision of the fixed martian ranges
+  // --------------------------------------------------------------------------
+
+  // Revision 1 adds the documentation prefixes. The base layout of the
+  // partition is built at revision 0 and takes revision 1 by a metal ECO.
+`ifndef TIV_FIXED_RANGE_REVISION
+`define TIV_FIXED_RANGE_REVISION 1
+`endif
+
+  localparam int FIXED_RANGE_REVISION = `TIV_FIXED_RANGE_REVISION;
+
+  // --------------------------------------------------------------------------
   // Metadata fields
   // --------------------------------------------------------------------------
 

@@ -45,7 +45,11 @@ set top $::env(TOP)
 foreach module $::env(BLACKBOXES) {
   read_rtl -blackbox $module
 }
-read_rtl -top $top {*}$::env(RTL_FILES)
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 link_design
 
 read_sdc -read_dir /opt/signoff $::env(SDC)

@@ -16,7 +16,7 @@ TOOL_ENV = LEVEL=$(LEVEL) BUILD_ROOT=$(BUILD_ROOT) STAGE_DIR=$(BUILD) PLATFORM_D
 # A constraint that synthesis cannot run is only a warning there (SDC-002),
 # so the log is read for it.
 define synthesize
-	$(TOOL_ENV) TOP=$(LEVEL) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" \
+	$(TOOL_ENV) TOP=$(LEVEL) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" BLACKBOXES="$(BLACKBOXES)" \
 	  SDC=constraints/$(LEVEL)_func.sdc \
 	  $(SYNTHESIS_TOOL) tools/synth.tcl > $(BUILD)/1_synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/1_synth.log; exit 1; }
@@ -53,7 +53,7 @@ EQUIVALENCE_RESET_CYCLES = 4
 define equivalence
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(SYNTHESIS_TOOL) ref --top $(LEVEL) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
-	  $(foreach module,$(BLACKBOXES),--blackbox $(module)) --remove-port scan_out \
+	  $(foreach module,$(BLACKBOXES),--blackbox $(module)) $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out \
 	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -30 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
 	python3 tools/remove_ports.py scan_out $(BUILD)/3_place.v $(EQUIVALENCE_DIR)/in/net.v
@@ -106,6 +106,6 @@ SIMULATION_NETLIST   := -nospecify
 
 # $(call simulate,FILE_LIST,TOP,LOG[,PLUSARGS])
 define simulate
-	timeout 900 $(SIMULATION_TOOL) sim -f $(1) --top $(2) --threads $(THREADS) --seed 1 $(4) \
+	timeout 900 $(SIMULATION_TOOL) sim -f $(1) --top $(2) --threads $(THREADS) --seed 1 $(addprefix -D ,$(RTL_DEFINES)) $(4) \
 	  > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef

@@ -109,3 +109,14 @@ define simulate
 	timeout 900 $(SIMULATION_TOOL) sim -f $(1) --top $(2) --threads $(THREADS) --seed 1 $(addprefix -D ,$(RTL_DEFINES)) $(4) \
 	  > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
+
+# ----------------------------------------------------------------------
+# ECO patch
+# ----------------------------------------------------------------------
+
+# $(call synthesize_patch,RTL,TOP,NETLIST,SPARE_TYPES,PERIOD_PS)
+define synthesize_patch
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PATCH_RTL=$(1) PATCH_TOP=$(2) PATCH_NETLIST=$(3) \
+	  SPARE_TYPES="$(4)" PATCH_PERIOD=$(5) $(SYNTHESIS_TOOL) tools/patch_synth.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+	@grep 'FLOW-040' $(3).log
+endef

@@ -32,6 +32,9 @@
     "rtl/tiv_way_hash.sv"
   ],
   "inc": [],
+  "defines": [
+    "TIV_FIXED_RANGE_REVISION=0"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -65,6 +68,9 @@
     ],
     "inc": [
       "tb"
+    ],
+    "defines": [
+      "TIV_FIXED_RANGE_REVISION=0"
     ],
     "plusargs": [
       "+test=workload +seed=1",

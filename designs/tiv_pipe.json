@@ -18,6 +18,9 @@
     "rtl/tiv_pipe.sv"
   ],
   "inc": [],
+  "defines": [
+    "TIV_FIXED_RANGE_REVISION=0"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -53,6 +56,9 @@
     ],
     "inc": [
       "tb"
+    ],
+    "defines": [
+      "TIV_FIXED_RANGE_REVISION=0"
     ],
     "instance": "dut.u_pipe0",
     "plusargs": [

@@ -303,22 +303,31 @@ fits in 16 bits. The checksum is good when the folded sum is 0xFFFF.
 5.4 Martian addresses
 ---------------------
 
-An address is a martian when it lies in a fixed range of the table below, or
-in a programmable prefix of its family whose source or destination enable is
-set for that address. A prefix of length *n* matches when the top *n* bits of
-the address equal those of the prefix value. Length 0 matches every address,
-and a length above 32 (IPv4) or 128 (IPv6) counts as 32 or 128.
+An address is a martian when it lies in a fixed range that its pipe applies,
+or in a programmable prefix of its family whose source or destination enable
+is set for that address. A prefix of length *n* matches when the top *n* bits
+of the address equal those of the prefix value. Length 0 matches every
+address, and a length above 32 (IPv4) or 128 (IPv6) counts as 32 or 128.
+
+The fixed ranges are listed below with the revision that adds each of them.
+A pipe applies the ranges of its own revision and of every earlier one, and
+reports that revision in ``INFO`` (section 6.2). Revision 1 adds the
+documentation prefixes, which raise MARTIAN_SRC and MARTIAN_DST like the
+ranges of revision 0.
 
 .. table:: Fixed martian ranges
 
-   ======  =========================================  =========================
-   Family  Source                                     Destination
-   ======  =========================================  =========================
-   IPv4    0.0.0.0/8, 127.0.0.0/8, 169.254.0.0/16,     0.0.0.0/8, 127.0.0.0/8,
-           224.0.0.0/4, 240.0.0.0/4                    240.0.0.0/4
-   IPv6    ::/128, ::1/128, ff00::/8, ::ffff:0:0/96   ::/128, ::1/128,
-                                                      ::ffff:0:0/96
-   ======  =========================================  =========================
+   ======  ========  ==========================================  ==============================
+   Family  Revision  Source                                      Destination
+   ======  ========  ==========================================  ==============================
+   IPv4    0         0.0.0.0/8, 127.0.0.0/8, 169.254.0.0/16,     0.0.0.0/8, 127.0.0.0/8,
+                     224.0.0.0/4, 240.0.0.0/4                    240.0.0.0/4
+   IPv4    1         192.0.2.0/24, 198.51.100.0/24,              192.0.2.0/24, 198.51.100.0/24,
+                     203.0.113.0/24                              203.0.113.0/24
+   IPv6    0         ::/128, ::1/128, ff00::/8, ::ffff:0:0/96    ::/128, ::1/128,
+                                                                 ::ffff:0:0/96
+   IPv6    1         2001:db8::/32                               2001:db8::/32
+   ======  ========  ==========================================  ==============================
 
 5.5 Anti-spoof lookup
 ---------------------
@@ -407,7 +416,9 @@ the number of IPv6 prefixes (16 and 4 in this release).
    0x00          ``CONTROL``      0 anti-spoof enable              0
    0x01          ``ACTIONS``      2r+1:2r action of reason r       every action 3
                                   (r = 1 to 18)                    (0x3F_FFFF_FFFC)
-   0x02          ``INFO``         7:0 ``N4``, 15:8 ``N6``          read only
+   0x02          ``INFO``         7:0 ``N4``, 15:8 ``N6``,         read only
+                                  23:16 revision of the fixed
+                                  martian ranges
    0x10 + i      ``PREFIX4_i``    31:0 value, 37:32 length,        0
                                   38 source enable, 39
                                   destination enable (i < ``N4``)
@@ -419,6 +430,10 @@ the number of IPv6 prefixes (16 and 4 in this release).
 
 Anti-spoof is off after a main reset, so no lookup affects a verdict until
 software has loaded the ways and set the enable.
+
+``INFO`` bits 23:16 read 0 in a pipe that applies the fixed ranges of
+revision 0 only, and 1 in a pipe that also applies those of revision 1
+(section 5.4). Software reads them to know which table a pipe applies.
 
 7. Top-level units
 ==================

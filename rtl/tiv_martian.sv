@@ -66,26 +66,63 @@ module tiv_martian #(
   logic fixed_destination4;
   logic fixed_source6;
   logic fixed_destination6;
+  logic documentation_source4;
+  logic documentation_destination4;
+  logic documentation_source6;
+  logic documentation_destination6;
 
   // 0/8, 127/8, 169.254/16, 224/4 and 240/4
   assign fixed_source4 = (source4[31:24] == 8'd0)
                        | (source4[31:24] == 8'd127)
                        | (source4[31:16] == 16'hA9FE)
-                       | (source4[31:29] == 3'b111);
+                       | (source4[31:29] == 3'b111)
+                       | documentation_source4;
 
   // 0/8, 127/8 and 240/4
   assign fixed_destination4 = (destination4[31:24] == 8'd0)
                             | (destination4[31:24] == 8'd127)
-                            | (destination4[31:28] == 4'hF);
+                            | (destination4[31:28] == 4'hF)
+                            | documentation_destination4;
 
   // ::/128, ::1/128, ff00::/8 and ::ffff:0:0/96
   assign fixed_source6 = (source6[127:1] == 127'd0)
                        | (source6[127:120] == 8'hFF)
-                       | (source6[127:32] == 96'h0000_0000_0000_FFFF);
+                       | (source6[127:32] == 96'h0000_0000_0000_FFFF)
+                       | documentation_source6;
 
   // ::/128, ::1/128 and ::ffff:0:0/96
   assign fixed_destination6 = (destination6[127:1] == 127'd0)
-                            | (destination6[127:32] == 96'h0000_0000_0000_FFFF);
+                            | (destination6[127:32] == 96'h0000_0000_0000_FFFF)
+                            | documentation_destination6;
+
+  // --------------------------------------------------------------------------
+  // Stage 3: documentation prefixes, revision 1 of the fixed ranges
+  // --------------------------------------------------------------------------
+
+  // Revision 0 ties these terms to zero, so that it builds exactly the logic
+  // of the base layout. Revision 1 adds only the compares below, which the
+  // partition takes as a metal ECO onto spare cells.
+  if (tiv_pkg::FIXED_RANGE_REVISION >= 1) begin : gen_documentation
+
+    // 192.0.2/24, 198.51.100/24 and 203.0.113/24
+    assign documentation_source4 = (source4[31:8] == 24'hC0_0002)
+                                 | (source4[31:8] == 24'hC6_3364)
+                                 | (source4[31:8] == 24'hCB_0071);
+
+    assign documentation_destination4 = (destination4[31:8] == 24'hC0_0002)
+                                      | (destination4[31:8] == 24'hC6_3364)
+                                      | (destination4[31:8] == 24'hCB_0071);
+
+    // 2001:db8::/32
+    assign documentation_source6      = source6[127:96] == 32'h2001_0DB8;
+    assign documentation_destination6 = destination6[127:96] == 32'h2001_0DB8;
+  end
+  else begin : gen_no_documentation
+    assign documentation_source4      = 1'b0;
+    assign documentation_destination4 = 1'b0;
+    assign documentation_source6      = 1'b0;
+    assign documentation_destination6 = 1'b0;
+  end
 
   // --------------------------------------------------------------------------
   // Stage 3: programmable prefixes

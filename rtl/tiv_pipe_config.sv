@@ -173,7 +173,7 @@ module tiv_pipe_config
     read_data = '0;
     read_data = read_data | ({128{index == CONFIG_CONTROL}} & {127'd0, antispoof_enable});
     read_data = read_data | ({128{index == CONFIG_ACTIONS}} & {90'd0, actions, 2'b00});
-    read_data = read_data | ({128{index == CONFIG_INFO}} & {112'd0, 8'(IPV6_PREFIXES), 8'(IPV4_PREFIXES)});
+    read_data = read_data | ({128{index == CONFIG_INFO}} & {104'd0, 8'(FIXED_RANGE_REVISION), 8'(IPV6_PREFIXES), 8'(IPV4_PREFIXES)});
 
     for (int prefix = 0; prefix < IPV4_PREFIXES; prefix++) begin
       read_data = read_data | ({128{index == CONFIG_PREFIX4_BASE + 8'(prefix)}} & {88'd0, prefix4_destination_enable[prefix], prefix4_source_enable[prefix], prefix4_length[prefix], prefix4_value[prefix]});

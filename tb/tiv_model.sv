@@ -50,11 +50,19 @@ package tiv_model_pkg;
     return ~(ones >> bits);
   endfunction
 
+  // Ranges that revision 1 of the fixed table adds, on both sides
+  localparam bit [31:0]  DOCUMENTATION4 [3] = '{32'hC000_0200, 32'hC633_6400, 32'hCB00_7100};
+  localparam bit [127:0] DOCUMENTATION6     = {32'h2001_0DB8, 96'd0};
+
   function automatic bit fixed_martian4(bit [31:0] address, bit source);
     if (address[31:24] == 8'd0 || address[31:24] == 8'd127 || address[31:28] == 4'hF)
       return 1'b1;
     if (source && (address[31:16] == 16'hA9FE || address[31:28] == 4'hE))
       return 1'b1;
+    if (FIXED_RANGE_REVISION >= 1)
+      foreach (DOCUMENTATION4[i])
+        if (((address ^ DOCUMENTATION4[i]) & prefix_mask4(6'd24)) == 0)
+          return 1'b1;
     return 1'b0;
   endfunction
 
@@ -62,6 +70,8 @@ package tiv_model_pkg;
     if (address == 128'd0 || address == 128'd1 || address[127:32] == {80'd0, 16'hFFFF})
       return 1'b1;
     if (source && address[127:120] == 8'hFF)
+      return 1'b1;
+    if (FIXED_RANGE_REVISION >= 1 && ((address ^ DOCUMENTATION6) & prefix_mask6(8'd32)) == 0)
       return 1'b1;
     return 1'b0;
   endfunction
@@ -155,7 +165,7 @@ package tiv_model_pkg;
       else if (index == CONFIG_ACTIONS)
         value[37:0] = {actions[37:2], 2'b00};
       else if (index == CONFIG_INFO)
-        value[15:0] = {8'(PREFIXES6), 8'(PREFIXES4)};
+        value[23:0] = {8'(FIXED_RANGE_REVISION), 8'(PREFIXES6), 8'(PREFIXES4)};
       else if (index >= CONFIG_PREFIX4_BASE && index < CONFIG_PREFIX4_BASE + PREFIXES4) begin
         int i = index - CONFIG_PREFIX4_BASE;
         value[39:0] = {prefix4_dest[i], prefix4_source[i], prefix4_length[i], prefix4_value[i]};

@@ -219,11 +219,15 @@
       addresses4 = '{32'h0000_0000, 32'h00FF_FFFF, 32'h0100_0000, 32'h7EFF_FFFF, 32'h7F00_0000,
                      32'h7FFF_FFFF, 32'h8000_0000, 32'hA9FE_0000, 32'hA9FE_FFFF, 32'hA9FD_FFFF,
                      32'hA9FF_0000, 32'hDFFF_FFFF, 32'hE000_0000, 32'hEFFF_FFFF, 32'hF000_0000,
-                     32'hFFFF_FFFF, 32'hA8FE_0001};
+                     32'hFFFF_FFFF, 32'hA8FE_0001, 32'hC000_01FF, 32'hC000_0200, 32'hC000_02FF,
+                     32'hC000_0300, 32'hC633_63FF, 32'hC633_6400, 32'hC633_64FF, 32'hC633_6500,
+                     32'hCB00_70FF, 32'hCB00_7100, 32'hCB00_71FF, 32'hCB00_7200};
       addresses6 = '{128'd0, 128'd1, 128'd2, {8'hFF, 120'd0}, {128{1'b1}}, {8'hFE, {120{1'b1}}},
                      {80'd0, 16'hFFFF, 32'd0}, {80'd0, 16'hFFFF, 32'hFFFF_FFFF},
                      {80'd0, 16'hFFFE, 32'hFFFF_FFFF}, {79'd0, 1'b1, 16'hFFFF, 32'd5},
-                     {96'd0, 32'h0A00_0001}, {8'hFF, 8'h02, 112'd1}, {120'd0, 8'h80}};
+                     {96'd0, 32'h0A00_0001}, {8'hFF, 8'h02, 112'd1}, {120'd0, 8'h80},
+                     {32'h2001_0DB7, {96{1'b1}}}, {32'h2001_0DB8, 96'd0},
+                     {32'h2001_0DB8, {96{1'b1}}}, {32'h2001_0DB9, 96'd0}};
       foreach (addresses4[i])
         for (int side = 0; side < 2; side++)
           martian_case(lane++ % 4, 1'b0, side == 0, {96'd0, addresses4[i]});
@@ -380,6 +384,7 @@
       end
       wait_cycles(20);
       prefix_boundaries();
+      documentation_ranges();
     endtask
 
     // Boundary probes of one prefix
@@ -435,6 +440,101 @@
         end
         config_write(4'hF, CONFIG_PREFIX6_CTRL + 8'(j), '0);
       end
+      wait_cycles(20);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Documentation prefixes: fixed ranges of revision 1
+    // ------------------------------------------------------------------------
+
+    // One probe on every lane. The expectation comes from the bench's own
+    // reading of the fixed-range table, and the model must agree with it
+    // before the lanes compare the design with the model.
+    static task documentation_case(bit ipv6, bit as_source, bit [127:0] address, bit martian);
+      string side = as_source ? "source" : "destination";
+      for (int p = 0; p < 4; p++) begin
+        header_spec_t spec = stimulus::clean_spec(rng, ipv6);
+        lane_item_t   item;
+        result_t      result;
+        if (as_source)
+          spec.source = address;
+        else
+          spec.dest = address;
+        item   = stimulus::build_header(spec, rng);
+        result = pipes[p].evaluate(item.window, item.meta);
+        checks++;
+        if (result.raised[as_source ? REASON_MARTIAN_SRC : REASON_MARTIAN_DST] != martian)
+          fail($sformatf("model: martian %b for the %s %h, expected %b at revision %0d",
+                         !martian, side, address, martian, FIXED_RANGE_REVISION));
+        lane_queue[p].push_back(item);
+      end
+    endtask
+
+    // First and last address of each range and one address either side, as
+    // source and as destination. Round 0 has every prefix enable off, so the
+    // fixed ranges alone decide. Rounds 1 and 2 match each range with a prefix
+    // enabled on one side and each neighbour with a prefix enabled on the
+    // other, then swap the sides, so that a fixed hit and a prefix hit are
+    // each seen alone and together.
+    static task documentation_ranges();
+      bit [31:0]  ranges4 [3] = '{32'hC000_0200, 32'hC633_6400, 32'hCB00_7100};
+      bit [127:0] range6      = {32'h2001_0DB8, 96'd0};
+      bit         fixed       = FIXED_RANGE_REVISION >= 1;
+
+      $display("INFO fixed martian ranges of revision %0d", FIXED_RANGE_REVISION);
+      for (int i = 0; i < PREFIXES4; i++)
+        config_write(4'hF, CONFIG_PREFIX4_BASE + 8'(i), '0);
+      for (int j = 0; j < PREFIXES6; j++)
+        config_write(4'hF, CONFIG_PREFIX6_CTRL + 8'(j), '0);
+
+      for (int round = 0; round < 3; round++) begin
+        bit range_source     = round == 1;
+        bit range_dest       = round == 2;
+        bit neighbour_source = round == 2;
+        bit neighbour_dest   = round == 1;
+
+        // Range prefixes in slots 0 to 2, neighbours in slots 3 to 8
+        if (round > 0) begin
+          foreach (ranges4[k]) begin
+            config_write(4'hF, CONFIG_PREFIX4_BASE + 8'(k),
+                         {88'd0, range_dest, range_source, 6'd24, ranges4[k]});
+            config_write(4'hF, CONFIG_PREFIX4_BASE + 8'(3 + 2 * k),
+                         {88'd0, neighbour_dest, neighbour_source, 6'd32, ranges4[k] - 32'd1});
+            config_write(4'hF, CONFIG_PREFIX4_BASE + 8'(4 + 2 * k),
+                         {88'd0, neighbour_dest, neighbour_source, 6'd32, ranges4[k] + 32'h100});
+          end
+          config_write(4'hF, CONFIG_PREFIX6_VALUE + 8'd0, range6);
+          config_write(4'hF, CONFIG_PREFIX6_CTRL + 8'd0, {118'd0, range_dest, range_source, 8'd32});
+          config_write(4'hF, CONFIG_PREFIX6_VALUE + 8'd1, range6 - 128'd1);
+          config_write(4'hF, CONFIG_PREFIX6_CTRL + 8'd1,
+                       {118'd0, neighbour_dest, neighbour_source, 8'd128});
+          config_write(4'hF, CONFIG_PREFIX6_VALUE + 8'd2, range6 + (128'd1 << 96));
+          config_write(4'hF, CONFIG_PREFIX6_CTRL + 8'd2,
+                       {118'd0, neighbour_dest, neighbour_source, 8'd128});
+        end
+
+        for (int side = 0; side < 2; side++) begin
+          bit source   = side == 0;
+          bit in_range = fixed | (source ? range_source : range_dest);
+          bit beside   = source ? neighbour_source : neighbour_dest;
+          foreach (ranges4[k]) begin
+            documentation_case(1'b0, source, {96'd0, ranges4[k] - 32'd1}, beside);
+            documentation_case(1'b0, source, {96'd0, ranges4[k]}, in_range);
+            documentation_case(1'b0, source, {96'd0, ranges4[k] | 32'hFF}, in_range);
+            documentation_case(1'b0, source, {96'd0, ranges4[k] + 32'h100}, beside);
+          end
+          documentation_case(1'b1, source, range6 - 128'd1, beside);
+          documentation_case(1'b1, source, range6, in_range);
+          documentation_case(1'b1, source, range6 | {32'd0, {96{1'b1}}}, in_range);
+          documentation_case(1'b1, source, range6 + (128'd1 << 96), beside);
+        end
+        wait_queues();
+      end
+
+      for (int i = 0; i < 9; i++)
+        config_write(4'hF, CONFIG_PREFIX4_BASE + 8'(i), '0);
+      for (int j = 0; j < 3; j++)
+        config_write(4'hF, CONFIG_PREFIX6_CTRL + 8'(j), '0);
       wait_cycles(20);
     endtask
 
@@ -648,6 +748,20 @@
         end
     endtask
 
+    // INFO of every pipe: the sizes, and the revision of the fixed ranges
+    // that the bench was built for
+    static task info_check();
+      bit [31:0] value;
+      for (int p = 0; p < 4; p++) begin
+        config_read(4'(1 << p), CONFIG_INFO, 1'b0, 0);
+        reg_read(ADDR_BE_RDATA, value);
+        checks++;
+        if (value[31:16] !== 16'(FIXED_RANGE_REVISION) || value[15:0] !== 16'h0410)
+          fail($sformatf("pipe %0d INFO %h: revision %0d and sizes 16 and 4 expected", p, value,
+                         FIXED_RANGE_REVISION));
+      end
+    endtask
+
     static task test_config();
       bit         started;
       bit [127:0] address;
@@ -666,6 +780,7 @@
           config_read(4'(1 << p), CONFIG_PREFIX6_CTRL + 8'(j), 1'b0, 1);
         end
       end
+      info_check();
 
       // Every register bit set, then random contents, read back from every
       // pipe; the prefixes match only single addresses
@@ -712,6 +827,7 @@
       config_read(4'h1, CONFIG_PREFIX6_CTRL + 8'd1);
       config_write(4'hF, CONFIG_INFO, '1);
       config_read(4'h1, CONFIG_INFO);
+      info_check();
       foreach (unmapped[i]) begin
         config_write(4'(1 << (i % 4)), unmapped[i], rng.wide());
         config_read(4'(1 << (i % 4)), unmapped[i]);
@@ -1417,7 +1533,7 @@
       case (test_name)
         "workload":      test_workload();
         "headers":       test_headers();
-      "prefixes":      test_prefixes();
+        "prefixes":      test_prefixes();
         "antispoof":     test_antispoof();
         "config":        test_config();
         "capture":       test_capture();

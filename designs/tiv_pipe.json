@@ -34,25 +34,11 @@
     "sync": true
   },
   "bench": {
-    "top": "tiv_tb",
+    "top": "tiv_pipe_tb",
     "files": [
-      "rtl/tiv_sync.sv",
-      "rtl/tiv_reset_sync.sv",
-      "rtl/tiv_reset_dist.sv",
-      "rtl/tiv_reg_stage.sv",
-      "rtl/tiv_reg_decode.sv",
-      "rtl/tiv_ring_node.sv",
-      "rtl/tiv_ring_target.sv",
-      "rtl/tiv_binding_engine.sv",
-      "rtl/tiv_capture_arbiter.sv",
-      "rtl/tiv_rate_limiter.sv",
-      "rtl/tiv_loss_counters.sv",
-      "rtl/tiv_top_capture_register.sv",
-      "rtl/tiv_drop_capture.sv",
-      "rtl/tiv.sv",
       "tb/tiv_model.sv",
       "tb/tiv_bench_pkg.sv",
-      "tb/tiv_tb.sv"
+      "tb/tiv_pipe_tb.sv"
     ],
     "inc": [
       "tb"
@@ -60,16 +46,14 @@
     "defines": [
       "TIV_FIXED_RANGE_REVISION=0"
     ],
-    "instance": "dut.u_pipe0",
     "plusargs": [
       "+test=workload +seed=1",
       "+test=headers +seed=2",
-      "+test=antispoof +seed=3",
-      "+test=config +seed=4",
-      "+test=capture_flood +seed=6",
-      "+test=reset_main +seed=8",
-      "+test=random +seed=11",
-      "+test=prefixes +seed=12"
+      "+test=prefixes +seed=3",
+      "+test=maintenance +seed=4",
+      "+test=antispoof +seed=5",
+      "+test=reset +seed=6",
+      "+test=random +seed=7"
     ],
     "seconds": 20,
     "timescale": "1ns/1ps"

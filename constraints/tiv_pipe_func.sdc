@@ -62,9 +62,13 @@ if {[info commands corner_reference] ne ""} {
 # Capture and maintenance buses are one-cycle transfers across the top
 # with repeaters in the channels, at 700 ps each.
 
+# The minimum delays are the top's earliest arrivals at FF less 15 ps.
+# Header and scan bits can change before the reference register's clock,
+# so their minimum delays are negative.
+
 # Header lane
 set_input_delay  {*}$outside -max 485 [get_ports {hdr_valid hdr_window[*] hdr_meta[*]}]
-set_input_delay  {*}$outside_early -add_delay -min 0   [get_ports {hdr_valid hdr_window[*] hdr_meta[*]}]
+set_input_delay  {*}$outside_early -add_delay -min -25 [get_ports {hdr_valid hdr_window[*] hdr_meta[*]}]
 
 # Verdict lane
 set_output_delay {*}$outside -max 741 [get_ports {vdt_valid vdt_verdict[*] vdt_reason[*] vdt_key[*]}]
@@ -76,10 +80,12 @@ set_output_delay {*}$outside_early -add_delay -min 0   [get_ports {cap_*}]
 
 # Maintenance bus and reset
 set_input_delay  {*}$outside -max 700 [get_ports {mnt_* rst_n}]
-set_input_delay  {*}$outside_early -add_delay -min 0   [get_ports {mnt_* rst_n}]
+set_input_delay  {*}$outside_early -add_delay -min 15  [get_ports {mnt_*}]
+set_input_delay  {*}$outside_early -add_delay -min 30  [get_ports {rst_n}]
 
 # Scan, 40% of the period
 set_input_delay  {*}$outside -max 355.2 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside_early -add_delay -min 0     [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside_early -add_delay -min -25   [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside_early -add_delay -min 0     [get_ports {scan_en}]
 set_output_delay {*}$outside -max 355.2 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside_early -add_delay -min 0     [get_ports {scan_out[*]}]

@@ -48,6 +48,12 @@ set outside [at_mean_arrival clk]
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay  {*}$outside -max 4000 $inputs
-set_input_delay  {*}$outside -min 0    $inputs
+
+# The minimum delays are those of the functional mode, because shift
+# changes neither the launch paths nor the clock delays at FF.
+set_input_delay  {*}$outside -min -25  [get_ports {hdr_valid hdr_window[*] hdr_meta[*] scan_in[*]}]
+set_input_delay  {*}$outside -min 15   [get_ports {mnt_*}]
+set_input_delay  {*}$outside -min 30   [get_ports {rst_n}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_en}]
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0    $outputs

@@ -4,13 +4,31 @@
 
 .PHONY: own-checks own-checks-fails scan-check scan-check-fails flat-timing flat-timing-fails \
         clock-check clock-check-fails vt-check vt-check-fails layout-check layout-check-fails \
-        track-check track-check-fails xcheck xcheck-fails eco-changes eco-changes-fails
+        track-check track-check-fails xcheck xcheck-fails eco-changes eco-changes-fails \
+        port-budget-check port-budget-check-fails
 
 BUILD_ROOT      ?= build
 TOP_LEVEL       := tiv
 PARTITION_LEVEL := tiv_pipe
 REVISION_LEVEL  := tiv_revb
 OWN              = $(BUILD)/own
+
+# ----------------------------------------------------------------------
+# Fixed-range ECO
+# ----------------------------------------------------------------------
+
+# LEVEL=tiv_pipe_eco1 runs the partition's checks on the ECO's files in
+# build/tiv_pipe_eco1, and LEVEL=tiv_eco1 or tiv_revb_eco1 runs the checks
+# of the base top or of revision B with that partition. The ECO's files
+# are routed only, and its RTL is the changed one.
+ifneq ($(filter %_eco1,$(LEVEL)),)
+ECO1_LEVEL       := $(LEVEL)
+override LEVEL   := $(patsubst %_eco1,%,$(LEVEL))
+PARTITION_FOLDER := $(PARTITION_LEVEL)_eco1
+FINAL_STAGE      ?= 6_final
+PARASITICS       ?= extracted
+PLACED_DEF       ?= $(BUILD_ROOT)/$(PARTITION_LEVEL)/3_place.def
+endif
 
 # ----------------------------------------------------------------------
 # Revision B
@@ -33,8 +51,9 @@ endif
 
 # A level's files stand in its own folder, and the top's in the folder
 # of its revision.
-TOP_FOLDER ?= $(TOP_LEVEL)
-level_dir   = $(if $(filter $(TOP_LEVEL),$(1)),$(TOP_FOLDER),$(1))
+TOP_FOLDER       ?= $(TOP_LEVEL)
+PARTITION_FOLDER ?= $(PARTITION_LEVEL)
+level_dir         = $(if $(filter $(TOP_LEVEL),$(1)),$(TOP_FOLDER),$(if $(filter $(PARTITION_LEVEL),$(1)),$(PARTITION_FOLDER),$(1)))
 
 # ----------------------------------------------------------------------
 # Limits
@@ -73,7 +92,7 @@ level_file         = $(BUILD_ROOT)/$(call level_dir,$(1))/$(FINAL_STAGE).$(2)
 NETLIST           ?= $(call level_file,$(LEVEL),v)
 PARTITION_NETLIST ?= $(if $(filter $(TOP_LEVEL),$(LEVEL)),$(call level_file,$(PARTITION_LEVEL),v))
 FINAL_DEF         ?= $(call level_file,$(LEVEL),def)
-PARTITION_LEFS     = $(BUILD_ROOT)/$(PARTITION_LEVEL)/views/$(PARTITION_LEVEL).lef
+PARTITION_LEFS     = $(BUILD_ROOT)/$(PARTITION_FOLDER)/views/$(PARTITION_LEVEL).lef
 
 # Parasitics are estimated from the placement until the router's
 # extraction gives a SPEF of each level; PARASITICS=extracted then reads
@@ -90,7 +109,7 @@ define parasitics
 	@mkdir -p $(OWN)/spef
 	$(call require,$(call level_file,$(1),odb))
 	$(call layout,scripts/estimate_spef.tcl,own/spef/$(1),DATABASE=$(call level_file,$(1),odb) SPEF=$(call spef_of,$(1)) \
-	  PARTITION_VIEWS="$(if $(filter $(TOP_LEVEL),$(1)),$(BUILD_ROOT)/$(PARTITION_LEVEL)/views/$(PARTITION_LEVEL)_slow.lib)" \
+	  PARTITION_VIEWS="$(if $(filter $(TOP_LEVEL),$(1)),$(BUILD_ROOT)/$(PARTITION_FOLDER)/views/$(PARTITION_LEVEL)_slow.lib)" \
 	  $(TIME_LIMIT))
 endef
 else
@@ -484,18 +503,97 @@ eco-changes eco-changes-fails:
 endif
 
 # ----------------------------------------------------------------------
+# Minimum input budgets of the partition
+# ----------------------------------------------------------------------
+
+# The top's earliest arrivals at FF at every input pin of each copy, read
+# through the partition's fast view, against the arrivals that the
+# partition's constraints assume in each of its modes. Both levels are
+# timed with OpenSTA in openroad, the timer of sign-off, one corner a
+# session. The top is timed in its functional mode, whose launch paths
+# and clock delays are those of shift.
+PORT_NAME       ?= port_budget
+PORT_GROUPS     := hdr_* mnt_* rst_n scan_in* scan_en
+PORT_VIEW        = $(BUILD_ROOT)/$(PARTITION_FOLDER)/views/$(PARTITION_LEVEL)_fast.lib
+PORT_TOP_SDC    ?= constraints/$(TOP_FOLDER)_func.sdc
+PORT_SDC_func   ?= constraints/$(PARTITION_LEVEL)_func.sdc
+PORT_SDC_shift  ?= constraints/$(PARTITION_LEVEL)_shift.sdc
+PORT_REPORT_SED ?=
+port_report      = $(OWN)/$(PORT_NAME)/$(1).rpt
+
+# $(call port_run,ENVIRONMENT,NAME)
+define port_run
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORNER=FF PARTITION=$(PARTITION_LEVEL) PARASITICS=$(PARASITICS) \
+	  REPORT=$(call port_report,$(2)) $(1) $(TIME_LIMIT) openroad -no_init -no_splash -threads $(THREADS) \
+	  -exit scripts/port_arrivals.tcl > $(OWN)/$(PORT_NAME)/$(2).log 2>&1 || { tail -20 $(OWN)/$(PORT_NAME)/$(2).log; exit 1; }
+endef
+
+# $(call port_partition,MODE)
+define port_partition
+	$(call port_run,LEVEL=$(PARTITION_LEVEL) MODE=$(1) NETLIST=$(PARTITION_NETLIST) \
+	  SPEF=$(call spef_of,$(PARTITION_LEVEL),FF) SDC_FILE=$(PORT_SDC_$(1)),$(PARTITION_LEVEL)_$(1))
+	$(if $(PORT_REPORT_SED),sed -i -f $(PORT_REPORT_SED) $(call port_report,$(PARTITION_LEVEL)_$(1)))
+endef
+
+ifeq ($(LEVEL),$(TOP_LEVEL))
+port-budget-check:
+	$(call require,$(NETLIST) $(PARTITION_NETLIST) $(PARTITION_LEFS) $(PORT_VIEW) $(PORT_TOP_SDC) \
+	  $(PORT_SDC_func) $(PORT_SDC_shift))
+	$(call parasitics,$(LEVEL))
+	$(call parasitics,$(PARTITION_LEVEL))
+	@rm -rf $(OWN)/$(PORT_NAME) && mkdir -p $(OWN)/$(PORT_NAME)
+	$(call port_partition,func)
+	$(call port_partition,shift)
+	$(call port_run,LEVEL=$(LEVEL) MODE=func NETLIST=$(NETLIST) SPEF=$(call spef_of,$(LEVEL),FF) \
+	  SDC_FILE=$(PORT_TOP_SDC) PARTITION_LEF=$(PARTITION_LEFS) PARTITION_VIEW=$(PORT_VIEW) PORT_GROUPS="$(PORT_GROUPS)" \
+	  ASSUMED="$(foreach mode,func shift,$(call port_report,$(PARTITION_LEVEL)_$(mode)))",$(TOP_LEVEL))
+	$(call judge,$(call port_report,$(TOP_LEVEL)),$(words $(PORT_GROUPS) $(PORT_GROUPS)))
+
+# The first case raises a minimum delay of the partition above what the
+# top delivers, the second garbles a line of the partition's report.
+PORT_LATE_CASE    := tests/cases/port_budget_late_minimum.sed
+PORT_GARBLED_CASE := tests/cases/port_budget_garbled_report.sed
+
+port-budget-check-fails:
+	$(call require,$(PORT_SDC_func))
+	@mkdir -p $(OWN)/port_case
+	sed -f $(PORT_LATE_CASE) $(PORT_SDC_func) > $(OWN)/port_case/late_func.sdc
+	@if cmp -s $(PORT_SDC_func) $(OWN)/port_case/late_func.sdc; then echo "$(PORT_LATE_CASE) changes nothing"; exit 1; fi
+	$(call expect_failure,$(MAKE) --no-print-directory port-budget-check PORT_SDC_func=$(OWN)/port_case/late_func.sdc \
+	  PORT_NAME=port_case/late,$(OWN)/port_case/late.log,$(call case_field,$(PORT_LATE_CASE),expect))
+	$(call expect_failure,$(MAKE) --no-print-directory port-budget-check PORT_REPORT_SED=$(PORT_GARBLED_CASE) \
+	  PORT_NAME=port_case/garbled,$(OWN)/port_case/garbled.log,$(call case_field,$(PORT_GARBLED_CASE),expect))
+else
+port-budget-check port-budget-check-fails:
+	$(MAKE) --no-print-directory $@ LEVEL=$(TOP_LEVEL)
+endif
+
+# ----------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------
 
 OWN_CHECKS := scan-check:$(PARTITION_LEVEL) scan-check:$(TOP_LEVEL) flat-timing:$(TOP_LEVEL) \
               clock-check:$(PARTITION_LEVEL) clock-check:$(TOP_LEVEL) vt-check:$(PARTITION_LEVEL) \
               vt-check:$(TOP_LEVEL) layout-check:$(PARTITION_LEVEL) layout-check:$(TOP_LEVEL) \
-              track-check:$(TOP_LEVEL) xcheck:$(TOP_LEVEL)
+              track-check:$(TOP_LEVEL) xcheck:$(TOP_LEVEL) port-budget-check:$(TOP_LEVEL)
 
 # Revision B leaves the partition as it is, so its checks are the base's.
 ifeq ($(REVISION),b)
 OWN_CHECKS := $(foreach check,scan-check flat-timing clock-check vt-check layout-check track-check xcheck \
-              eco-changes,$(check):$(REVISION_LEVEL))
+              eco-changes port-budget-check,$(check):$(REVISION_LEVEL))
+endif
+
+# The ECO's levels run the checks of the level that they change or hold.
+ifneq ($(ECO1_LEVEL),)
+ifeq ($(ECO1_LEVEL),$(PARTITION_LEVEL)_eco1)
+OWN_CHECKS := $(foreach check,scan-check clock-check vt-check layout-check,$(check):$(ECO1_LEVEL))
+else ifeq ($(REVISION),b)
+OWN_CHECKS := $(foreach check,scan-check flat-timing clock-check vt-check layout-check track-check xcheck \
+              eco-changes port-budget-check,$(check):$(ECO1_LEVEL))
+else
+OWN_CHECKS := $(foreach check,scan-check flat-timing clock-check vt-check layout-check track-check \
+              xcheck port-budget-check,$(check):$(ECO1_LEVEL))
+endif
 endif
 
 # Every check runs, and the summary lists each verdict.

@@ -2,7 +2,7 @@
 # tiv.toml: sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include = "signoff/tiv.limits.toml"
+include = ["signoff/tiv.limits.toml", "signoff/tiv_common.toml"]
 design  = "designs/tiv.json"
 
 [files]
@@ -11,54 +11,11 @@ def   = "build/tiv/6_final.def"
 gds   = "build/tiv/6_final.gds"
 
 [[macro]]
-name  = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
-
-[[macro]]
-name = "tiv_pipe"
-lef  = "build/tiv_pipe/views/tiv_pipe.lef"
-gds  = "build/tiv_pipe/6_final.gds"
-lib  = { slow = "build/tiv_pipe/views/tiv_pipe_slow.lib", typical = "build/tiv_pipe/views/tiv_pipe_typical.lib", fast = "build/tiv_pipe/views/tiv_pipe_fast.lib" }
+name   = "tiv_pipe"
+lef    = "build/tiv_pipe/views/tiv_pipe.lef"
+gds    = "build/tiv_pipe/6_final.gds"
+lib    = { slow = "build/tiv_pipe/views/tiv_pipe_slow.lib", typical = "build/tiv_pipe/views/tiv_pipe_typical.lib", fast = "build/tiv_pipe/views/tiv_pipe_fast.lib" }
 
 [[mode]]
 name = "func"
 sdc  = ["constraints/tiv_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tiv_shift.sdc"]
-
-# ----------------------------------------------------------------------
-# Crossings of the ring node
-# ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_node.requesting", "u_ring_target.acknowledge"]
-reason = "request and acknowledge of the four-phase handshake, each through a two-register synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_ring_target.reset_local"]
-modes  = ["func"]
-reason = "the main domain's reset, which the ring side sees through its own two-register synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
-reason = "held by the ring side while the request is high, and taken only when the synchronized request starts an access"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_target.response_data", "u_ring_target.response_status"]
-reason = "held by the main side from its acknowledge until the request falls, and taken only while the synchronized acknowledge is high"
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"

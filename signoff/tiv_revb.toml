@@ -4,7 +4,7 @@
 
 # The revision-B budgets come first, so that they bind the lanes ahead of
 # the locked limits of the base revision.
-include = ["signoff/tiv_revb.limits.toml", "signoff/tiv.limits.toml"]
+include = ["signoff/tiv_revb.limits.toml", "signoff/tiv.limits.toml", "signoff/tiv_common.toml"]
 design  = "designs/tiv.json"
 
 # Revision B changes no logic and is not synthesized again, so the
@@ -13,10 +13,6 @@ design  = "designs/tiv.json"
 synth = "build/tiv/1_synth.v"
 def   = "build/tiv_revb/6_final.def"
 gds   = "build/tiv_revb/6_final.gds"
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
 
 [[macro]]
 name   = "tiv_pipe"
@@ -28,45 +24,6 @@ lib    = { slow = "build/tiv_pipe/views/tiv_pipe_slow.lib", typical = "build/tiv
 [[mode]]
 name = "func"
 sdc  = ["constraints/tiv_revb_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tiv_shift.sdc"]
-
-# ----------------------------------------------------------------------
-# Crossings of the ring node
-# ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_node.requesting", "u_ring_target.acknowledge"]
-reason = "request and acknowledge of the four-phase handshake, each through a two-register synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_ring_target.reset_local"]
-modes  = ["func"]
-reason = "the main domain's reset, which the ring side sees through its own two-register synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
-reason = "held by the ring side while the request is high, and taken only when the synchronized request starts an access"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_target.response_data", "u_ring_target.response_status"]
-reason = "held by the main side from its acknowledge until the request falls, and taken only while the synchronized acknowledge is high"
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # ----------------------------------------------------------------------
 # Revision B against the routed base

@@ -26,7 +26,7 @@ check_placement -verbose
 # The database and the DEF are written ahead of the extraction, which
 # drops the router's patches.
 save_stage 6_final
-write_verilog -remove_cells $fill_cells $stage_dir/6_final.v
+write_verilog -remove_cells [concat $fill_cells $decap_cells] $stage_dir/6_final.v
 
 # Nets held from the base
 set channel [open $stage_dir/1_eco_base_dont_touch_nets.txt]

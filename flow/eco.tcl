@@ -56,6 +56,12 @@ repair_hold $eco_hold_margin
 swap_hold_buffers $eco_setup_margin $swap_hold_margin
 detailed_placement
 
+# Decap in the free sites ahead of the route below, of each gap's Vt. The
+# decap cells are four sites wide and more, so one-site fillers close the
+# gaps that they leave.
+filler_placement [concat $decap_cells FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL]
+global_connect
+
 set touched 0
 dict for {name terms} [net_pins] {
   if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue

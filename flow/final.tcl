@@ -10,7 +10,7 @@ load_stage 5_4_fill both
 # The database and the DEF are written ahead of the extraction, which
 # drops the router's patches.
 save_stage 6_final
-write_verilog -remove_cells $fill_cells $stage_dir/6_final.v
+write_verilog -remove_cells [concat $fill_cells $decap_cells] $stage_dir/6_final.v
 
 # ----------------------------------------------------------------------
 # Parasitics

@@ -9,6 +9,10 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 
 global_placement -timing_driven -incremental -density $place_density
 
+# Spare cells, legalized beside their centres below
+source flow/spares.tcl
+insert_spares
+
 # The fan-out bound gives the scan enable and the resets a buffer tree.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]

@@ -401,7 +401,9 @@ def check_chains(check, design, settings):
             drives[key] = net
     flops = {name for name, data in components.items() if data[0].startswith("SDFH")}
     plain = [name for name, data in components.items() if re.match(r"(DFF|DHL|DLL)", data[0])]
-    check.expect(not plain, f"{len(plain)} flops without scan")
+    spare = [name for name in plain if name.startswith("spare_")]
+    check.expect(len(plain) == len(spare), f"{len(plain) - len(spare)} flops without scan")
+    print(f"info  {len(spare)} spare flops, outside the chains until a change uses them")
 
     domains = tcl_list(settings["scan_domains"])
     chains = [int(chain) for chains in domains[1::2] for chain in tcl_list(chains)]

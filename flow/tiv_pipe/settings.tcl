@@ -82,6 +82,33 @@ set scan_port_buffer    BUFx2_ASAP7_75t_R
 set max_fanout          32
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Clusters after global placement, each within spare_radius of every
+# free point of the core; the contents and the radius are derived in the
+# plan. Gates of one to four inputs and a flop, all LVT.
+set spare_radius        30.0
+set spare_step          5.0
+set spare_halo          2.0
+set spare_clock         clk
+set spare_tie           TIELOx1_ASAP7_75t_L
+set spare_cluster {
+  AND4x1_ASAP7_75t_L   5
+  INVx1_ASAP7_75t_L    5
+  NAND2x1_ASAP7_75t_L  3
+  NOR2x1_ASAP7_75t_L   2
+  NAND3x1_ASAP7_75t_L  2
+  NOR3x1_ASAP7_75t_L   2
+  OR4x1_ASAP7_75t_L    2
+  AOI22x1_ASAP7_75t_L  1
+  OAI22x1_ASAP7_75t_L  1
+  AO22x1_ASAP7_75t_L   1
+  BUFx4_ASAP7_75t_L    1
+}
+set spare_flops         {DFFHQNx1_ASAP7_75t_L 1}
+
+# ----------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------
 
@@ -103,3 +130,8 @@ set swap_hold_margin       6.5
 # ----------------------------------------------------------------------
 
 set fill_cells             {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set decap_cells {
+  DECAPx10_ASAP7_75t_R  DECAPx6_ASAP7_75t_R  DECAPx4_ASAP7_75t_R  DECAPx2_ASAP7_75t_R  DECAPx1_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L  DECAPx6_ASAP7_75t_L  DECAPx4_ASAP7_75t_L  DECAPx2_ASAP7_75t_L  DECAPx1_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+}

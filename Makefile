@@ -27,7 +27,14 @@ include tools/tools.mk
 # level's top reaches. RTL_DIR can point at another copy of rtl/.
 # A revision of a level (LEVEL=tiv_revb) has the design of its level.
 RTL_FILES    := $(RTL_DIR)/tiv_pkg.sv $(sort $(filter-out %/tiv_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
-DESIGN_FILE  := designs/$(patsubst %_revb,%,$(LEVEL)).json
+DESIGN_FILE  := designs/$(subst _revb,,$(LEVEL)).json
+
+# The base levels hold revision 0 of the fixed martian ranges. Revision 1,
+# the RTL's own, reaches the partition by the metal ECO of eco/, and the
+# ECO's levels (*_eco1) are built and checked at it.
+ifeq ($(origin RTL_DEFINES),undefined)
+RTL_DEFINES  := $(if $(filter %_eco1,$(LEVEL)),,TIV_FIXED_RANGE_REVISION=0)
+endif
 CLOCKS       := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_FILE)"))["clocks"]))')
 RESETS       := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print(" ".join(r["port"] + "=" + str(int(r["active"] == "high")) for r in [d["reset"]] + d.get("more_resets", [])))')
 
@@ -52,7 +59,7 @@ endif
 # holds the inputs' sums and is rewritten only when they differ.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(LEVEL) $(THREADS) $(RTL_FILES)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(LEVEL) $(THREADS) $(RTL_FILES) $(RTL_DEFINES)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -273,8 +280,11 @@ clean-level:
 ci-flow:
 	$(MAKE) --no-print-directory checks checks-fail floorplan-check floorplan-check-fails LEVEL=tiv_pipe
 
+# The function checks run at both revisions of the fixed ranges.
 ci-signoff:
-	@for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 8 || exit 1; done
+	@for level in $(LEVELS) tiv_pipe_eco1 tiv_eco1; do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD_ROOT)/signoff/ci_$$level \
+	  || exit 1; done
 
 ci: ci-flow
 	$(MAKE) --no-print-directory equivalence-check early LEVEL=tiv_pipe
@@ -287,37 +297,47 @@ ci: ci-flow
 
 include scripts/signoff.mk
 include eco/eco.mk
+include eco/eco1.mk
 include scripts/handoff.mk
 
 # ----------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------
 
-# Both levels are rebuilt to GDS and revision B is made from them; then
-# each sign-off run and the own checks run to the end, and the target
-# fails if any of them failed. The partition's runs come first, since the
-# tops' runs read their reports. The top's base run and the partition's
-# revision-B run go side by side; the two tops' runs do not, because each
-# takes about 20 GB. Each run's console goes to build/signoff/NAME.txt.
-# SIGNOFF_FLAGS passes options to every run (--record after a change
-# that moves the main figures).
+# Both levels are rebuilt to GDS, and revision B and the fixed-range ECO
+# are made from them; then each sign-off run and the own checks run to
+# the end, and the target fails if any of them failed. The partitions'
+# runs come first, since the tops' runs read their reports. A top's run
+# took 37 minutes at 8 jobs, with about 9 GB in its largest process, so
+# the tops run two at a time, beside the own checks. Each run's console
+# goes to build/signoff/NAME.txt. SIGNOFF_FLAGS passes options to every
+# run (--record after a change that moves the main figures).
 .PHONY: signoff
 signoff: layout
 	@$(MAKE) --no-print-directory partition-sources SOURCES_FILE=$(BUILD_ROOT)/tiv_pipe_sources.toml
 	@cmp -s $(BUILD_ROOT)/tiv_pipe_sources.toml signoff/tiv_pipe_sources.toml \
 	  || { echo "signoff/tiv_pipe_sources.toml differs from the top's grid: make partition-sources"; exit 1; }
 	@$(MAKE) --no-print-directory eco
+	@$(MAKE) --no-print-directory eco1
 	@mkdir -p $(BUILD_ROOT)/signoff; status=0; \
 	run() { signoff run signoff/$$1.toml -j $$2 $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff/$$1.txt 2>&1; \
 	  code=$$?; tail -1 $(BUILD_ROOT)/signoff/$$1.txt; return $$code; }; \
-	run tiv_pipe 8 || status=1; \
-	run tiv_pipe_revb 4 & partition_revb=$$!; \
-	run tiv 8 || status=1; \
-	wait $$partition_revb || status=1; \
-	run tiv_revb 8 & top_revb=$$!; \
-	$(MAKE) --no-print-directory own-checks FINAL_STAGE=6_final PARASITICS=extracted \
-	  > $(BUILD_ROOT)/signoff/own-checks.txt 2>&1 || status=1; \
-	$(MAKE) --no-print-directory own-checks LEVEL=tiv_revb > $(BUILD_ROOT)/signoff/own-checks-revb.txt 2>&1 || status=1; \
-	wait $$top_revb || status=1; \
-	tail -n 16 $(BUILD_ROOT)/signoff/own-checks.txt $(BUILD_ROOT)/signoff/own-checks-revb.txt; \
+	own() { $(MAKE) --no-print-directory own-checks LEVEL=$$1 $$2 > $(BUILD_ROOT)/signoff/own-checks-$$1.txt 2>&1; }; \
+	run tiv_pipe 4 & first=$$!; \
+	run tiv_pipe_eco1 4 & second=$$!; \
+	run tiv_pipe_revb 4 || status=1; \
+	wait $$first || status=1; wait $$second || status=1; \
+	run tiv 6 & first=$$!; \
+	run tiv_eco1 6 & second=$$!; \
+	own tiv "FINAL_STAGE=6_final PARASITICS=extracted" || status=1; \
+	own tiv_pipe_eco1 || status=1; \
+	wait $$first || status=1; wait $$second || status=1; \
+	run tiv_revb 6 & first=$$!; \
+	run tiv_revb_eco1 6 & second=$$!; \
+	own tiv_revb || status=1; \
+	own tiv_eco1 || status=1; \
+	own tiv_revb_eco1 || status=1; \
+	wait $$first || status=1; wait $$second || status=1; \
+	for level in tiv tiv_revb tiv_pipe_eco1 tiv_eco1 tiv_revb_eco1; do \
+	  echo "own checks $$level: $$(tail -1 $(BUILD_ROOT)/signoff/own-checks-$$level.txt)"; done; \
 	exit $$status

@@ -22,4 +22,35 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+# Marked cells: pairs of an instance pattern and a layer, on which each
+# matching cell gets a routing obstruction 1 um wider than itself, drawn
+# in that layer's colour
+set marks {}
+if {[info exists ::env(PICTURE_MARKS)]} {
+  set marks $::env(PICTURE_MARKS)
+}
+if {[info exists ::env(PICTURE_MARK_FILE)]} {
+  set channel [open $::env(PICTURE_MARK_FILE)]
+  lappend marks {*}[read $channel]
+  close $channel
+}
+if {[llength $marks]} {
+  set block [ord::get_db_block]
+  set grow [expr {[$block getDbUnitsPerMicron]}]
+  foreach {pattern layer_name} $marks {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+    }
+  }
+}
+
+# An area in um crops the picture
+set area {}
+if {[info exists ::env(PICTURE_AREA)] && [llength $::env(PICTURE_AREA)]} {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$area $::env(PICTURE_PNG)

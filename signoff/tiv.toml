@@ -19,3 +19,7 @@ lib    = { slow = "build/tiv_pipe/views/tiv_pipe_slow.lib", typical = "build/tiv
 [[mode]]
 name = "func"
 sdc  = ["constraints/tiv_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tiv_shift.sdc"]

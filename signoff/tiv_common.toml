@@ -6,10 +6,6 @@
 name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tiv_shift.sdc"]
-
 # ----------------------------------------------------------------------
 # Crossings of the ring node
 # ----------------------------------------------------------------------

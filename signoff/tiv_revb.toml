@@ -25,6 +25,10 @@ lib    = { slow = "build/tiv_pipe/views/tiv_pipe_slow.lib", typical = "build/tiv
 name = "func"
 sdc  = ["constraints/tiv_revb_func.sdc"]
 
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tiv_shift.sdc"]
+
 # ----------------------------------------------------------------------
 # Revision B against the routed base
 # ----------------------------------------------------------------------

@@ -1,0 +1,679 @@
+# ----------------------------------------------------------------------
+# fixed_ranges.tcl: revision-1 fixed ranges onto the partition's spares
+# ----------------------------------------------------------------------
+
+# Metal-only ECO of the routed partition. Each gate of the mapped patch
+# takes a free spare of its type, nearest the cells it connects to; no
+# cell is placed or moved, and only the touched nets are routed again.
+set clock_tree_built 1
+
+source flow/common.tcl
+source $::env(PATCH_TABLE)
+load_stage ../tiv_pipe/6_final both
+foreach scene {slow fast} {
+  read_spef -corner $scene $build_root/tiv_pipe/6_final.spef
+}
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set_routing_layers -signal $routing_layers -clock $clock_layers
+lassign [split $routing_layers -] bottom top
+
+proc fail {text} {
+  puts "eco1: $text"
+  exit 1
+}
+
+# ----------------------------------------------------------------------
+# Patch ports
+# ----------------------------------------------------------------------
+
+# Inputs come from the registers' QN pins, so the patch reads them
+# complemented. The outputs drive the D pins of the three registers whose
+# next state the change reaches; the nets that drove those pins before
+# become the patch's inputs of the same names.
+set header {u_aligner.header_r2[%d]$_DFF_P_}
+set port_pins {}
+foreach {port width first} {source4_n 24 392 destination4_n 24 360 source6_n 32 416 destination6_n 32 288} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    dict set port_pins $port\[$bit\] [list [format $header [expr {$first + $bit}]] QN]
+  }
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+  dict set port_pins index_n\[$bit\] [list "u_maintenance.index\[$bit\]\$_DFFE_PP_" QN]
+}
+for {set bit 0} {$bit < 2} {incr bit} {
+  dict set port_pins op_n\[$bit\] [list "u_maintenance.op\[$bit\]\$_DFFE_PP_" QN]
+}
+dict set port_pins ipv6_n  [list {u_aligner.ipv6_r2$_DFF_P_} QN]
+dict set port_pins slot4_n [list {u_maintenance.slot[4]$_SDFF_PP0_} QN]
+
+set patched_registers {
+  source_hit      {u_martian.source_hits_r3[20]$_DFF_P_}
+  destination_hit {u_martian.destination_hits_r3[20]$_DFF_P_}
+  info_bit        {u_maintenance.data[16]$_DFF_P_}
+}
+
+proc iterm_of {instance pin} {
+  set inst [[ord::get_db_block] findInst $instance]
+  if {$inst eq "NULL"} {
+    fail "no instance $instance"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "no pin $instance/$pin"
+  }
+  return $iterm
+}
+
+# A register's QN often reaches its loads through a tree of buffers and
+# inverter pairs. Each input is read from the copy of its own polarity in
+# that tree nearest the gates that read it and with slack to spare, so
+# that the new wire stays short and no path of the base is slowed.
+proc buffer_copies {net {inverted 0}} {
+  set copies [expr {$inverted ? {} : [list $net]}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $name] || [string match HB* $name]} {
+      set flip 0
+    } elseif {[string match INV* $name]} {
+      set flip 1
+    } else {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend copies {*}[buffer_copies [$output getNet] [expr {$inverted ^ $flip}]]
+      }
+    }
+  }
+  return $copies
+}
+
+set port_nets {}
+dict for {port pin} $port_pins {
+  if {[[iterm_of {*}$pin] getNet] eq "NULL"} {
+    fail "$port: [join $pin /] drives no net"
+  }
+}
+
+set output_pins {}
+dict for {port instance} $patched_registers {
+  set d [iterm_of $instance D]
+  set net [$d getNet]
+  if {$net eq "NULL"} {
+    fail "$port: $instance/D is not connected"
+  }
+  dict set port_nets $port $net
+  dict set output_pins ${port}_patched $d
+}
+
+# ----------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------
+
+# A spare is free while every input is on its cluster's tie net and its
+# output drives nothing.
+set free {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] isSequential]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} continue
+  set idle 1
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} { set idle 0 }
+    } elseif {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+      set idle 0
+    }
+  }
+  if {$idle} {
+    dict lappend free $master $inst
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ----------------------------------------------------------------------
+# Gates onto spares
+# ----------------------------------------------------------------------
+
+# Each gate is first given a point by a small force-directed placement:
+# every gate moves to the mean of the cells on its nets (the drivers of its
+# inputs, the loads of its output), with the registers and the drivers of
+# the old D inputs held. Gates then take the nearest free spare of their
+# type, the last gates of each output first, because the old D input's
+# path through them had only the base's slack.
+proc centre_of {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+set gate_of_net {}
+set gate_inputs {}
+set gate_output {}
+set net_loads {}
+foreach gate $patch_gates {
+  lassign $gate name cell pins
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    fail "no cell $cell"
+  }
+  foreach {pin net} $pins {
+    if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
+      dict set gate_of_net $net $name
+      dict set gate_output $name $net
+    } else {
+      dict lappend gate_inputs $name $net
+      dict lappend net_loads $net $name
+    }
+  }
+}
+
+# Held points: the old D input's driver, and each register's D pin
+set held {}
+dict for {port instance} $patched_registers {
+  set driver [[[dict get $port_nets $port] getFirstOutput] getInst]
+  dict set held $port [centre $driver]
+  dict set held ${port}_patched [centre [[iterm_of $instance D] getInst]]
+}
+
+# An input's point is the driver of the copy that the patch reads; the
+# copy is chosen again once the gates that read it have their points.
+# The branch loads the copy's driver, and so every path through it: a
+# copy whose paths keep less than copy_slack ps at SS costs as much as
+# 200 um of extra distance, and one driven by an x1 cell or a register as
+# much as 30 um.
+set copy_slack 80
+proc slack_penalty {driver} {
+  global copy_slack
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set path [find_timing_paths -through $pin -path_delay max -corner slow]
+  set penalty 0
+  if {[llength $path] && [get_property $path slack] < $copy_slack} {
+    set penalty [dbu 200]
+  }
+  set master [[$driver getInst] getMaster]
+  if {[string match *x1_* [$master getName]] || [$master isSequential]} {
+    incr penalty [dbu 30]
+  }
+  return $penalty
+}
+
+proc choose_copies {} {
+  global port_pins port_nets held gate_point net_loads block
+  dict for {port pin} $port_pins {
+    if {![dict exists $net_loads $port]} {
+      dict set port_nets $port [[iterm_of {*}$pin] getNet]
+      continue
+    }
+    set readers {}
+    foreach name [dict get $net_loads $port] {
+      lappend readers [dict get $gate_point $name]
+    }
+    lassign [centre_of $readers] target_x target_y
+    set register_net [[iterm_of {*}$pin] getNet]
+    set best {}
+    set best_cost {}
+    foreach copy [buffer_copies $register_net] {
+      set driver [$copy getFirstOutput]
+      lassign [centre [$driver getInst]] x y
+      set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+      set cost [expr {$distance + [slack_penalty $driver]}]
+      if {$best_cost eq {} || $cost < $best_cost} {
+        set best $copy
+        set best_cost $cost
+      }
+    }
+    dict set port_nets $port $best
+    dict set held $port [centre [[$best getFirstOutput] getInst]]
+  }
+}
+
+proc net_point {net} {
+  global held gate_of_net gate_point
+  if {[dict exists $held $net]} {
+    return [dict get $held $net]
+  }
+  return [dict get $gate_point [dict get $gate_of_net $net]]
+}
+
+proc place_gates {rounds} {
+  global patch_gates gate_inputs gate_output net_loads gate_point held
+  for {set round 0} {$round < $rounds} {incr round} {
+    set moved {}
+    foreach gate $patch_gates {
+      set name [lindex $gate 0]
+      set points {}
+      foreach net [dict get $gate_inputs $name] {
+        lappend points [net_point $net]
+      }
+      set output [dict get $gate_output $name]
+      if {[dict exists $held $output]} {
+        lappend points [dict get $held $output]
+      }
+      if {[dict exists $net_loads $output]} {
+        foreach load [dict get $net_loads $output] {
+          lappend points [dict get $gate_point $load]
+        }
+      }
+      dict set moved $name [centre_of $points]
+    }
+    set gate_point $moved
+  }
+}
+
+set gate_point {}
+foreach gate $patch_gates {
+  dict set gate_point [lindex $gate 0] [centre_of [dict values $held]]
+}
+dict for {port pin} $port_pins {
+  dict set held $port [centre [[iterm_of {*}$pin] getInst]]
+}
+place_gates 30
+choose_copies
+place_gates 30
+
+
+# Depth of each gate from the outputs: within a cluster, the last gates
+# of a cone choose first
+set depth {}
+set frontier {}
+dict for {output d} $output_pins {
+  lappend frontier [list [dict get $gate_of_net $output] 0]
+}
+while {[llength $frontier]} {
+  set frontier [lassign $frontier item]
+  lassign $item name level
+  if {[dict exists $depth $name] && [dict get $depth $name] <= $level} continue
+  dict set depth $name $level
+  foreach net [dict get $gate_inputs $name] {
+    if {[dict exists $gate_of_net $net]} {
+      lappend frontier [list [dict get $gate_of_net $net] [expr {$level + 1}]]
+    }
+  }
+}
+foreach gate $patch_gates {
+  if {![dict exists $depth [lindex $gate 0]]} {
+    fail "gate [lindex $gate 0] reaches no output"
+  }
+}
+
+# The rest of each output's cone goes into the cone cluster nearest its
+# gates' mean point, and what that cluster lacks into the next nearest,
+# so that mostly the cone's inputs and output leave the cluster.
+proc cluster_of {inst} {
+  lindex [split [$inst getName] _] 1
+}
+
+set cones {}
+dict for {output d} $output_pins {
+  set members {}
+  set stack [list [dict get $gate_of_net $output]]
+  while {[llength $stack]} {
+    set stack [lassign $stack name]
+    if {$name in $members} continue
+    lappend members $name
+    foreach net [dict get $gate_inputs $name] {
+      if {[dict exists $gate_of_net $net]} {
+        lappend stack [dict get $gate_of_net $net]
+      }
+    }
+  }
+  dict set cones $output $members
+}
+
+set cell_of {}
+foreach gate $patch_gates {
+  dict set cell_of [lindex $gate 0] [lindex $gate 1]
+}
+
+set assignment {}
+proc take_spare {name cluster} {
+  global free assignment cell_of gate_point
+  set cell [dict get $cell_of $name]
+  if {![dict exists $free $cell] || ![llength [dict get $free $cell]]} {
+    fail "no free spare of $cell for $name"
+  }
+  lassign [dict get $gate_point $name] target_x target_y
+  set best {}
+  set best_distance {}
+  foreach inst [dict get $free $cell] {
+    if {$cluster ne {} && [cluster_of $inst] ne $cluster} continue
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set free $cell [lsearch -all -inline -not -exact [dict get $free $cell] $best]
+  dict set assignment $name $best
+}
+
+# The gates between an old D input and its register (the OR of the new
+# term) go first, each to the free spare nearest the mean of the register
+# and the old D input's driver, because that path had only the base's
+# slack. The small clusters exist for this.
+set joins {}
+dict for {port instance} $patched_registers {
+  set stack [dict get $net_loads $port]
+  while {[llength $stack]} {
+    set stack [lassign $stack name]
+    if {$name in $joins} continue
+    lappend joins $name
+    set output [dict get $gate_output $name]
+    if {[dict exists $net_loads $output]} {
+      lappend stack {*}[dict get $net_loads $output]
+    }
+  }
+  set target [centre_of [list [dict get $held $port] [dict get $held ${port}_patched]]]
+  foreach name $joins {
+    if {![dict exists $assignment $name]} {
+      dict set gate_point $name $target
+      take_spare $name {}
+    }
+  }
+}
+puts "eco1: [llength $joins] gates join the new terms to the old D inputs"
+
+# The gates that read the registers go next, each to the spare nearest
+# its own point beside the registers that it reads, so that the long wire
+# to the cone's cluster is driven by a spare gate and the register's own
+# net, on the base's paths, gains only a short branch.
+set readers 0
+dict for {port pin} $port_pins {
+  if {![dict exists $net_loads $port]} continue
+  foreach name [dict get $net_loads $port] {
+    if {[dict exists $assignment $name]} continue
+    set inputs [dict get $gate_inputs $name]
+    if {[llength [lmap net $inputs {expr {[dict exists $gate_of_net $net] ? $net : [continue]}}]]} continue
+    dict set gate_point $name [centre_of [lmap net $inputs {net_point $net}]]
+    take_spare $name {}
+    incr readers
+  }
+}
+puts "eco1: $readers gates that read only registers placed beside them"
+
+dict for {output members} $cones {
+  set open {}
+  foreach name $members {
+    if {![dict exists $assignment $name]} {
+      lappend open $name
+    }
+  }
+  set members $open
+  # The cone's mean point is that of the spares already taken by its
+  # joins and its readers, which its inner gates connect.
+  set points {}
+  foreach name [dict get $cones $output] {
+    if {[dict exists $assignment $name]} {
+      lappend points [centre [dict get $assignment $name]]
+    }
+  }
+  if {![llength $points]} {
+    foreach name $members {
+      lappend points [dict get $gate_point $name]
+    }
+  }
+  lassign [centre_of $points] middle_x middle_y
+
+  # Cone clusters by distance from the cone's mean point
+  set clusters {}
+  dict for {cell insts} $free {
+    foreach inst $insts {
+      set cluster [cluster_of $inst]
+      if {![string match c* $cluster]} continue
+      lassign [centre $inst] x y
+      dict set clusters $cluster [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    }
+  }
+  set ranked [lmap pair [lsort -integer -index 1 [lmap {cluster distance} $clusters {list $cluster $distance}]] {
+    lindex $pair 0
+  }]
+  set used_clusters {}
+  foreach item [lsort -integer -index 0 [lmap name $members {list [dict get $depth $name] $name}]] {
+    set name [lindex $item 1]
+    set cell [dict get $cell_of $name]
+    set home {}
+    foreach cluster $ranked {
+      foreach inst [expr {[dict exists $free $cell] ? [dict get $free $cell] : {}}] {
+        if {[cluster_of $inst] eq $cluster} {
+          set home $cluster
+          break
+        }
+      }
+      if {$home ne {}} break
+    }
+    take_spare $name $home
+    if {$home ni $used_clusters} {
+      lappend used_clusters $home
+    }
+  }
+  puts "eco1: cone of $output, [llength $members] gates, in clusters [join $used_clusters {, }]"
+}
+
+# Each pin that reads a register takes, from that register's tree, the
+# copy of its own polarity nearest its spare among those whose paths keep
+# copy_slack at SS, or the nearest copy where none does.
+set penalties {}
+proc copy_cost {copy inst} {
+  global penalties
+  set driver [$copy getFirstOutput]
+  set key [$copy getName]
+  if {![dict exists $penalties $key]} {
+    dict set penalties $key [slack_penalty $driver]
+  }
+  lassign [centre [$driver getInst]] x y
+  lassign [centre $inst] target_x target_y
+  expr {abs($x - $target_x) + abs($y - $target_y) + [dict get $penalties $key]}
+}
+
+set reader_nets {}
+set copies_taken 0
+foreach gate $patch_gates {
+  lassign $gate name cell pins
+  set inst [dict get $assignment $name]
+  foreach {pin net} $pins {
+    if {![dict exists $port_pins $net]} continue
+    set register_net [[iterm_of {*}[dict get $port_pins $net]] getNet]
+    set best {}
+    set best_cost {}
+    foreach copy [buffer_copies $register_net] {
+      set cost [copy_cost $copy $inst]
+      if {$best_cost eq {} || $cost < $best_cost} {
+        set best $copy
+        set best_cost $cost
+      }
+    }
+    dict set reader_nets $name/$pin $best
+    if {$best ne $register_net} {
+      incr copies_taken
+    }
+  }
+}
+puts "eco1: [dict size $reader_nets] register reads, $copies_taken of them from a copy in the register's tree"
+
+# ----------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------
+
+# Each net's pins before the edit, so that the wires of every net that
+# changed are taken up and routed again.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+set before [net_pins]
+
+# The incremental window opens ahead of every edit, so that the router
+# records each net that the edits touch.
+global_route -start_incremental
+
+# Spares are dont_touch in the base, which also bars a change of their
+# connections; the hold is lifted for the edit and set again after it.
+set new_nets {}
+proc patch_net {net} {
+  global port_nets new_nets block
+  if {[dict exists $port_nets $net]} {
+    return [dict get $port_nets $net]
+  }
+  if {![dict exists $new_nets $net]} {
+    set name eco1_[string trim $net _]
+    dict set new_nets $net [odb::dbNet_create $block $name]
+  }
+  return [dict get $new_nets $net]
+}
+
+foreach {pin d} $output_pins {
+  $d disconnect
+}
+foreach gate $patch_gates {
+  lassign $gate name cell pins
+  set inst [dict get $assignment $name]
+  $inst setDoNotTouch 0
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    set tie [$iterm getNet]
+    if {$tie ne "NULL"} {
+      $tie setDoNotTouch 0
+      $iterm disconnect
+    }
+    if {[dict exists $output_pins $net]} {
+      set target [patch_net $net]
+      $iterm connect $target
+      [dict get $output_pins $net] connect $target
+    } elseif {[dict exists $reader_nets $name/$pin]} {
+      $iterm connect [dict get $reader_nets $name/$pin]
+    } else {
+      $iterm connect [patch_net $net]
+    }
+  }
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# ----------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------
+
+set touched {}
+dict for {name terms} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend touched $name
+}
+puts "eco1: [llength $touched] nets to route, [dict size $new_nets] of them new"
+global_route -end_incremental -guide_file $stage_dir/1_eco.guide -verbose
+save_stage 1_eco
+
+# Slack at global route, to judge the patch before the detailed route
+estimate_parasitics -global_routing
+foreach endpoint [dict values $patched_registers] {
+  set path [find_timing_paths -to [get_pins $endpoint/D] -path_delay max -corner slow]
+  puts [format "eco1: global route, setup at SS %8.1f ps to %s" [get_property $path slack] $endpoint]
+}
+set path [find_timing_paths -path_delay max -corner slow]
+puts [format "eco1: global route, worst setup at SS %8.1f ps to %s" [get_property $path slack] \
+  [get_full_name [get_property $path endpoint]]]
+
+detailed_route \
+  -output_drc           $stage_dir/1_eco_drc.rpt \
+  -bottom_routing_layer $bottom \
+  -top_routing_layer    $top \
+  -verbose              1
+
+# The routed patch takes the place of the base's filled database, so
+# that the base's final and view stages run on it unchanged.
+save_stage 5_4_fill
+
+# ----------------------------------------------------------------------
+# Patch report
+# ----------------------------------------------------------------------
+
+set channel [open $stage_dir/1_eco_patch.rpt w]
+puts $channel "Gates by type"
+set types {}
+foreach gate $patch_gates {
+  dict incr types [lindex $gate 1]
+}
+dict for {cell count} $types {
+  puts $channel [format "  %-24s %4d" $cell $count]
+}
+puts $channel [format "  %-24s %4d" total [llength $patch_gates]]
+
+puts $channel "\nSpares used and left by cluster"
+set used {}
+dict for {name inst} $assignment {
+  dict incr used [lindex [split [$inst getName] _] 1]
+}
+set left {}
+dict for {cell insts} $free {
+  foreach inst $insts {
+    dict incr left [lindex [split [$inst getName] _] 1]
+  }
+}
+puts $channel [format "  %-8s %6s %6s" cluster used left]
+foreach cluster [lsort -dictionary -unique [concat [dict keys $used] [dict keys $left]]] {
+  set count_used [expr {[dict exists $used $cluster] ? [dict get $used $cluster] : 0}]
+  set count_left [expr {[dict exists $left $cluster] ? [dict get $left $cluster] : 0}]
+  puts $channel [format "  %-8s %6d %6d" $cluster $count_used $count_left]
+}
+
+puts $channel "\nGate placement"
+puts $channel [format "  %-8s %-28s %-22s" gate spare type]
+foreach gate $patch_gates {
+  lassign $gate name cell
+  puts $channel [format "  %-8s %-28s %-22s" $name [[dict get $assignment $name] getName] $cell]
+}
+
+# Routed length of each new net
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  return [$wire getLength]
+}
+set longest {}
+set longest_length -1
+dict for {patch net} $new_nets {
+  set length [wire_length $net]
+  if {$length > $longest_length} {
+    set longest [$net getName]
+    set longest_length $length
+  }
+}
+puts $channel "\nNets"
+puts $channel "  rerouted                [llength $touched]"
+puts $channel "  new                     [dict size $new_nets]"
+puts $channel "  longest new wire        $longest, [format %.1f [microns $longest_length]] um"
+puts $channel "  freed and tied off      none: the patch only adds terms"
+close $channel
+puts "eco1: [llength $patch_gates] gates on spares, longest new wire [format %.1f [microns $longest_length]] um"

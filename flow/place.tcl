@@ -9,9 +9,14 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 
 global_placement -timing_driven -incremental -density $place_density
 
-# Spare cells, legalized beside their centres below
+# Spare cells, legalized beside their centres below: clusters that can
+# hold a cone of logic, and small ones that put a gate near any register
 source flow/spares.tcl
-insert_spares
+set channel [open $stage_dir/3_place_spares.rpt w]
+puts $channel [format "%-8s %10s %10s  %s" cluster x_um y_um cells]
+close $channel
+insert_spares c $spare_radius $spare_cluster $spare_flops
+insert_spares g $spare_glue_radius $spare_glue {}
 
 # The fan-out bound gives the scan enable and the resets a buffer tree.
 estimate_parasitics -placement

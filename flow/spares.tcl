@@ -8,8 +8,8 @@
 # gates and spare_flops flops beside one tie cell that holds every input
 # low. Gates and ties are dont_touch; flops are clocked and stay free, so
 # that the clock tree builder takes them as sinks.
-proc spare_centres {} {
-  global spare_radius spare_step spare_halo
+proc spare_centres {spare_radius} {
+  global spare_step spare_halo
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
   set step  [dbu $spare_step]
@@ -95,12 +95,12 @@ proc spare_centres {} {
     }
     set nearest $updated
   }
-  puts "spares: [llength $centres] clusters, every free point within [format %.1f [microns $far_distance]] um of one"
+  puts "spares: [llength $centres] centres, every free point within [format %.1f [microns $far_distance]] um of one"
   return $centres
 }
 
-proc insert_spares {} {
-  global spare_cluster spare_flops spare_tie spare_clock
+proc insert_spares {tier spare_radius spare_cluster spare_flops} {
+  global spare_tie spare_clock
   set db    [ord::get_db]
   set block [ord::get_db_block]
   set clock [$block findNet $spare_clock]
@@ -108,18 +108,17 @@ proc insert_spares {} {
     error "spares: no clock net $spare_clock"
   }
 
-  set report [open $::stage_dir/3_place_spares.rpt w]
-  puts $report [format "%-8s %10s %10s  %s" cluster x_um y_um cells]
+  set report [open $::stage_dir/3_place_spares.rpt a]
   set cluster 0
   set total 0
-  foreach centre [spare_centres] {
+  foreach centre [spare_centres $spare_radius] {
     lassign $centre x y
 
     set tie_master [$db findMaster $spare_tie]
-    set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie]
+    set tie [odb::dbInst_create $block $tie_master spare_$tier${cluster}_tie]
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
-    set low [odb::dbNet_create $block spare_${cluster}_low]
+    set low [odb::dbNet_create $block spare_$tier${cluster}_low]
     foreach mterm [$tie_master getMTerms] {
       if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
         [$tie findITerm [$mterm getName]] connect $low
@@ -135,7 +134,7 @@ proc insert_spares {} {
       }
       set short [lindex [split $name _] 0]
       for {set copy 0} {$copy < $number} {incr copy} {
-        set inst [odb::dbInst_create $block $master spare_${cluster}_${short}_$copy]
+        set inst [odb::dbInst_create $block $master spare_$tier${cluster}_${short}_$copy]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         set flop [$master isSequential]
@@ -158,11 +157,11 @@ proc insert_spares {} {
       $inst setDoNotTouch 1
     }
     $low setDoNotTouch 1
-    puts $report [format "%-8d %10s %10s  %d" $cluster [format %.1f [microns $x]] [format %.1f [microns $y]] $count]
+    puts $report [format "%-8s %10s %10s  %d" $tier$cluster [format %.1f [microns $x]] [format %.1f [microns $y]] $count]
     incr total $count
     incr cluster
   }
   close $report
   global_connect
-  puts "spares: $total cells in $cluster clusters"
+  puts "spares: $total cells in $cluster clusters of tier $tier"
 }

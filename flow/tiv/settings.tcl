@@ -107,25 +107,36 @@ set scan_port_buffer    BUFx2_ASAP7_75t_R
 # Clusters after global placement, each within spare_radius of every
 # free point of the core; the contents and the radius are derived in the
 # plan. Gates of one to four inputs and a flop, all LVT.
-set spare_radius        30.0
+set spare_radius        40.0
 set spare_step          5.0
 set spare_halo          2.0
 set spare_clock         clk
 set spare_tie           TIELOx1_ASAP7_75t_L
 set spare_cluster {
-  AND4x1_ASAP7_75t_L   5
-  INVx1_ASAP7_75t_L    5
-  NAND2x1_ASAP7_75t_L  3
-  NOR2x1_ASAP7_75t_L   2
-  NAND3x1_ASAP7_75t_L  2
-  NOR3x1_ASAP7_75t_L   2
-  OR4x1_ASAP7_75t_L    2
-  AOI22x1_ASAP7_75t_L  1
-  OAI22x1_ASAP7_75t_L  1
-  AO22x1_ASAP7_75t_L   1
-  BUFx4_ASAP7_75t_L    1
+  INVx1_ASAP7_75t_L    18
+  AND4x1_ASAP7_75t_L   13
+  NAND2x1_ASAP7_75t_L  9
+  NOR2x1_ASAP7_75t_L   6
+  NAND3x1_ASAP7_75t_L  4
+  NOR3x1_ASAP7_75t_L   4
+  OAI22x1_ASAP7_75t_L  4
+  AOI22x1_ASAP7_75t_L  3
+  OR4x1_ASAP7_75t_L    3
+  AO22x1_ASAP7_75t_L   2
+  BUFx4_ASAP7_75t_L    2
 }
 set spare_flops         {DFFHQNx1_ASAP7_75t_L 1}
+set spare_glue_radius   20.0
+set spare_glue {
+  INVx1_ASAP7_75t_L    2
+  NAND2x1_ASAP7_75t_L  2
+  AND4x1_ASAP7_75t_L   2
+  NOR2x1_ASAP7_75t_L   1
+  NAND3x1_ASAP7_75t_L  1
+  NOR3x1_ASAP7_75t_L   1
+  AOI22x1_ASAP7_75t_L  1
+  OAI22x1_ASAP7_75t_L  1
+}
 
 # ----------------------------------------------------------------------
 # Clock tree and repair

@@ -14,7 +14,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 # core at the target utilization, in the planned 122 by 150 um shape. The
 # band is judged on the placed DEF.
 set target_utilization  0.53
-set utilization_band    {0.523 0.545}
+set utilization_band    {0.530 0.552}
 set core_aspect         1.23
 set core_margin         1.08
 set core_width_grid     0.432
@@ -88,25 +88,36 @@ set max_fanout          32
 # Clusters after global placement, each within spare_radius of every
 # free point of the core; the contents and the radius are derived in the
 # plan. Gates of one to four inputs and a flop, all LVT.
-set spare_radius        30.0
+set spare_radius        40.0
 set spare_step          5.0
 set spare_halo          2.0
 set spare_clock         clk
 set spare_tie           TIELOx1_ASAP7_75t_L
 set spare_cluster {
-  AND4x1_ASAP7_75t_L   5
-  INVx1_ASAP7_75t_L    5
-  NAND2x1_ASAP7_75t_L  3
-  NOR2x1_ASAP7_75t_L   2
-  NAND3x1_ASAP7_75t_L  2
-  NOR3x1_ASAP7_75t_L   2
-  OR4x1_ASAP7_75t_L    2
-  AOI22x1_ASAP7_75t_L  1
-  OAI22x1_ASAP7_75t_L  1
-  AO22x1_ASAP7_75t_L   1
-  BUFx4_ASAP7_75t_L    1
+  INVx1_ASAP7_75t_L    18
+  AND4x1_ASAP7_75t_L   13
+  NAND2x1_ASAP7_75t_L  9
+  NOR2x1_ASAP7_75t_L   6
+  NAND3x1_ASAP7_75t_L  4
+  NOR3x1_ASAP7_75t_L   4
+  OAI22x1_ASAP7_75t_L  4
+  AOI22x1_ASAP7_75t_L  3
+  OR4x1_ASAP7_75t_L    3
+  AO22x1_ASAP7_75t_L   2
+  BUFx4_ASAP7_75t_L    2
 }
 set spare_flops         {DFFHQNx1_ASAP7_75t_L 1}
+set spare_glue_radius   20.0
+set spare_glue {
+  INVx1_ASAP7_75t_L    2
+  NAND2x1_ASAP7_75t_L  2
+  AND4x1_ASAP7_75t_L   2
+  NOR2x1_ASAP7_75t_L   1
+  NAND3x1_ASAP7_75t_L  1
+  NOR3x1_ASAP7_75t_L   1
+  AOI22x1_ASAP7_75t_L  1
+  OAI22x1_ASAP7_75t_L  1
+}
 
 # ----------------------------------------------------------------------
 # Clock tree and repair
@@ -116,12 +127,12 @@ set clock_wire_layer       M5
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer      BUFx16f_ASAP7_75t_SL
 set clock_cluster_size     24
-set clock_cluster_diameter 20
+set clock_cluster_diameter 15
 set clock_max_skew         30
 set hold_buffers           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin            5
-set route_setup_margin     8
-set eco_setup_margin       10
+set route_setup_margin     30
+set eco_setup_margin       30
 set eco_hold_margin        8
 set swap_hold_margin       6.5
 

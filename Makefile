@@ -306,7 +306,8 @@ include scripts/handoff.mk
 
 # Both levels are rebuilt to GDS, and revision B and the fixed-range ECO
 # are made from them; then each sign-off run and the own checks run to
-# the end, and the target fails if any of them failed. The partitions'
+# the end, also after an ECO's own check failed, and the target fails if
+# any of them failed. The partitions'
 # runs come first, since the tops' runs read their reports. A top's run
 # took 37 minutes at 8 jobs, with about 9 GB in its largest process, so
 # the tops run two at a time, beside the own checks. Each run's console
@@ -317,9 +318,9 @@ signoff: layout
 	@$(MAKE) --no-print-directory partition-sources SOURCES_FILE=$(BUILD_ROOT)/tiv_pipe_sources.toml
 	@cmp -s $(BUILD_ROOT)/tiv_pipe_sources.toml signoff/tiv_pipe_sources.toml \
 	  || { echo "signoff/tiv_pipe_sources.toml differs from the top's grid: make partition-sources"; exit 1; }
-	@$(MAKE) --no-print-directory eco
-	@$(MAKE) --no-print-directory eco1
 	@mkdir -p $(BUILD_ROOT)/signoff; status=0; \
+	$(MAKE) --no-print-directory eco > $(BUILD_ROOT)/signoff/eco.txt 2>&1 || { tail -5 $(BUILD_ROOT)/signoff/eco.txt; status=1; }; \
+	$(MAKE) --no-print-directory eco1 > $(BUILD_ROOT)/signoff/eco1.txt 2>&1 || { tail -5 $(BUILD_ROOT)/signoff/eco1.txt; status=1; }; \
 	run() { signoff run signoff/$$1.toml -j $$2 $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff/$$1.txt 2>&1; \
 	  code=$$?; tail -1 $(BUILD_ROOT)/signoff/$$1.txt; return $$code; }; \
 	own() { $(MAKE) --no-print-directory own-checks LEVEL=$$1 $$2 > $(BUILD_ROOT)/signoff/own-checks-$$1.txt 2>&1; }; \

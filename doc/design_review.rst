@@ -12,8 +12,10 @@ Tunnel inner-header validator: design review
 
 The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it. Findings 1 to 11 came from the first
-review, 12 to 14 from a second one, and 15 to 19 from a review of the
-revision-B ECO plan (plan section 10). Each fault is listed below with its
+review, 12 to 14 from a second one, 15 to 19 from a review of the
+revision-B ECO plan (plan section 10), and 20 to 24 from a review of the
+plan's sections on spare cells, decap and the fixed-range ECO (plan
+sections 11 and 12), given with the specification's change alone. Each fault is listed below with its
 failing case, its severity, the fix now in the plan and the specification,
 and the test or run that covers it.
 
@@ -121,6 +123,31 @@ and the test or run that covers it.
      - moderate
      - No credit on port paths. The budget carries 54 ps for pipe 3's launch, which leaves the top 225 ps, and the moved lane's estimate is 171.8 ps of slack.
      - Flat timing at the 445 ps budgets and revision B's sign-off.
+   * - 20
+     - A patch path from ``header_r2`` runs through up to nine gates, and gates taken one by one from the nearest cluster of their type spread a cone over many clusters, so a path has up to ten hops of 60 um and more, about 75 ps each at SS for an x1 driver, which the plan's four hops of 45 ps did not count.
+     - serious
+     - Spares come in two tiers: cone clusters within 40 um of every point, each able to hold a whole cone, and join clusters within 20 um. The ECO puts the joins beside each register and its old D input's driver, the gates that read registers beside those registers, each reading the copy of the register's tree nearest it whose paths keep 80 ps, and the rest of each cone in the nearest cone cluster. It times the changed ends at global route, and the routed result at SS and FF, and fails on a negative slack of the changed paths or of the partition.
+     - The ECO's timing report of the changed paths, and sign-off's slack at ``tiv_pipe_eco1``.
+   * - 21
+     - OR-ing a term into a register's D input bypasses any reset, load or hold term of that register, so ``INFO[16]`` could read 1 after a reset taken with an ``INFO`` read pending.
+     - checked
+     - None of the three registers has a reset or load term in its D input. ``source_hits_r3`` and ``destination_hits_r3`` take their next value at every edge of their stage clock, and ``data`` takes its value only under its clock gate, from a select of ``read_return`` and ``op[1]`` that the patch's term carries itself. The plan states this, and equivalence holds the patched netlist to the changed RTL's synthesis register by register.
+     - Sign-off's equivalence at ``tiv_pipe_eco1``, and the ``INFO`` reads of both benches after reset and after other reads.
+   * - 22
+     - The spare set held exactly twice the change of some types (48 inverters for 24), so a second change of the same size could not be built, and its gates would be far from the first change's registers.
+     - moderate
+     - The partition holds 1,188 spares in 12 cone clusters of 70 and 29 join clusters of 12, at least twice the change of every type that it uses, and a cone cluster holds a whole cone of this change. The ECO's report lists the spares used and left in each cluster.
+     - The ECO's patch report of spares used and left.
+   * - 23
+     - Extraction drops the router's patches, so a database or DEF written after it lacks patch metal, and a DEF streamed from another folder can lose its signal vias in the GDS.
+     - checked
+     - The ECO's result goes through the base's own final stage, which writes the database, DEF and netlist ahead of extraction, and the GDS merge names every LEF by path.
+     - Sign-off's routing, drc and lvs at ``tiv_pipe_eco1``.
+   * - 24
+     - A detailed route on the routed partition can move neighbouring wires and the clock trunks, which the frozen clock-tree check (cells, places and sinks) does not see, while both tops stay balanced to the base's clock.
+     - serious
+     - Compact clusters cut the nets that the router moved from 1,685 to about 900 and the clock nets among them from 11 to 4. The ECO fails if a clock net loses or changes a pin, and if the clock pin's tree latency in any view moves by more than 0.8 ps against the base's; it lists every other arc's largest change, which the tops' sign-off times again. Each comparison has a bad case that it must reject.
+     - The ECO's net and view comparisons and their bad cases, and sign-off of both tops with the ECO's views.
 
 2. Status
 =========

@@ -143,6 +143,100 @@ The only clock crossings are in the ring node, between ``ring_clk`` and
 ``set_false_path -hold``, and carries either a synchronized handshake bit or
 data held stable while the handshake is open.
 
+3.4 Minimum input budgets
+-------------------------
+
+A minimum input delay of the partition counts from the clock pin of its
+reference register, the register whose clock arrives nearest the mean
+(section 3.2). The partition's hold analysis takes that pin's early
+arrival, which at FF lies 120.4 to 122.3 ps after the clock edge at the
+partition's ``clk`` pin in the builds so far (runs P4 and P15). A minimum
+delay *d* therefore states that no input changes earlier than
+*d* + 122.3 ps after that edge.
+
+The top's earliest arrival is measured against the same edge, as a hold
+check at each copy's input pin sees it. The edge is the late arrival of
+``clk`` at the copy's ``clk`` pin, less the reconvergence credit of the
+clock path that the launch shares with it. The data arrival is the
+earliest, with the early derate, and the hold uncertainty is left out,
+because the partition's own check adds it. Data from the top's input ports
+gets no reconvergence credit, because it is launched outside the block.
+The top is timed at FF alone on the routed layout of run T18, with its
+extracted parasitics, its functional constraints and the partition's fast
+view. The earliest arrival of each group over the four copies is listed
+below.
+
+.. table:: Earliest arrival at the partition's pins, FF (run T18)
+
+   ============  ==========  ===================  ========  =====================================
+   Ports         Time (ps)   Pin                  Copy      Launched by
+   ============  ==========  ===================  ========  =====================================
+   ``hdr_*``     112.4       ``hdr_window[508]``  pipe 0    top port ``hdr0_window[508]``
+   ``mnt_*``     154.3       ``mnt_index[5]``     pipe 3    ``u_binding_engine.mnt_index[5]``
+   ``rst_n``     168.8       ``rst_n``            pipe 1    ``u_reset_dist.pipe_rst_n[1]``
+   ``scan_in*``  114.2       ``scan_in[3]``       pipe 0    top port ``scan_in[3]``
+   ``scan_en``   none        all                  all       held constant in every mode
+   ============  ==========  ===================  ========  =====================================
+
+The budget is the earliest arrival less 122.3 ps and a margin of 15 ps,
+rounded down to a multiple of 5 ps. On-chip variation needs no share of
+the margin, because the measured arrival already carries the 5% derates of
+both levels. The shares are listed below.
+
+.. table:: Margin of the minimum input budgets
+
+   ====================================  =====  ==========================================
+   Item                                  ps     Basis
+   ====================================  =====  ==========================================
+   Partition's clock tree between        5      reference register 120.4 ps (P4) to
+   builds and extractions                       122.3 ps (P15), tree rebuilt with spare
+                                                cells and decap
+   Top laid out again with spare cells   10     spread of the copies' ``clk`` pins 7.5 ps
+                                                (T8) and 2.9 ps (T18), half the 20 ps
+                                                target
+   On-chip variation                     0      inside the measured arrival
+   Total                                 15
+   ====================================  =====  ==========================================
+
+The top is measured in its functional mode only. The budgets hold in shift
+as well, because shift changes neither the launch paths nor the clock
+delays at FF. The maximum budgets are unchanged.
+
+.. table:: Minimum input budgets of the partition (func and shift)
+
+   ============  ===============  ==============  ===========  =================
+   Ports         Earliest less    Less margin     Budget (ps)  Release 1.0 (ps)
+                 122.3 ps (ps)    (ps)
+   ============  ===============  ==============  ===========  =================
+   ``hdr_*``     -9.9             -24.9           -25          0
+   ``mnt_*``     32.0             17.0            15           0
+   ``rst_n``     46.5             31.5            30           0
+   ``scan_in*``  -8.1             -23.1           -25          0
+   ``scan_en``   none             none            0            0
+   ============  ===============  ==============  ===========  =================
+
+The budgets apply at every corner. At SS the top's arrivals exceed them by
+at least 10.2 ps.
+
+The header lanes and pipe 0's scan inputs come from the top's ports, whose
+own minimum delay of 0 counts from the top's mean arrival. Of the 588
+timed header bits, 485 reach the pins before the partition's reference
+register is clocked, by up to 9.9 ps, so the budget of 0 in release 1.0 was
+optimistic by that much. The top's own hold check through the partition's
+view covered these paths, and the flat timing of release 1.0 gives them at
+least 7.1 ps of hold. The negative budgets ask the partition for that hold
+delay itself. The maintenance bus is launched by the binding engine's
+registers in the east region and the reset by the top's reset
+distribution. Their budgets lower the partition's hold requirement, so
+that the hold buffers ahead of ``u_maintenance.arrived_*`` can shrink and
+give their setup time back at SS.
+
+``make port-budget-check LEVEL=tiv`` repeats the measurement on each
+layout of the top and compares every timed pin of every copy with the
+arrival that the partition's constraints assume in each mode, on the
+flow's extraction of the partition. It fails where a pin arrives earlier
+than assumed.
+
 4. Clocks
 =========
 
@@ -215,8 +309,9 @@ flops, with the taps and the memories, and then rounded up to whole rows
 and to the column grid, which can lower utilization by up to 0.7 points.
 Placement adds what synthesis leaves to the layout: the port buffers
 (1,416 cells, about 105 um2) and the timing-driven placer's buffers (about
-150 um2), together about 1.4 points. The window of the floorplan check is
-therefore 52.3% to 54.5% at placement. For comparison, one step of the
+150 um2), together about 1.4 points, and the spare cells of section 11.1
+add 117 um2 (0.65 points). The window of the floorplan check is therefore
+53.0% to 55.2% at placement. For comparison, one step of the
 sizing parameter (section 9) moves the synthesized area by 235 um2, about
 1.3 points (8,760 um2 at 16 and 4 prefixes and 8,525 um2 at 12 and 3, the
 memories included).
@@ -687,3 +782,185 @@ because they move.
 Run B1, on the release base, resized the 344 drivers, added no cell,
 routed with no violation and left the clock network as it was. Its
 figures stand beside the estimates above; sign-off's are in the README.
+
+11. Spare cells and decap
+=========================
+
+Both levels carry spare cells, so that a later change can be made in metal
+alone, and decap in the sites that no cell takes.
+
+11.1 Spare set
+--------------
+
+The set is sized on the first such change, revision 1 of the fixed martian
+ranges (section 12), and on one more change of its size. Mapped onto the
+spare types alone with a 150 ps target, that change takes 109 gates in
+three cones, one for each register that it reaches (53, 49 and 8 gates, one
+gate shared). Its paths run from a stage-2 register through up to nine
+gates to a stage-3 register.
+
+Spares come in two tiers. A cone cluster can hold a whole cone of this
+change, so that only a cone's inputs and its output leave the cluster. A
+join cluster puts a few gates near any register, where a new term is OR'ed
+into an old D input or where a branch leaves a register. The table gives
+the contents of each, and the totals of the partition.
+
+.. table:: Spare cells of a cluster, and of the partition
+
+   ===========  ========  ============  ==============  ===============
+   Type         Change    Cone cluster  Join cluster    Partition
+   ===========  ========  ============  ==============  ===============
+   INVx1        32        18            2               274
+   AND4x1       24        13            2               214
+   NAND2x1      17        9             2               166
+   NOR2x1       9         6             1               101
+   NAND3x1      6         4             1               77
+   NOR3x1       6         4             1               77
+   OAI22x1      6         4             1               77
+   AOI22x1      4         3             1               65
+   OR4x1        5         3                             36
+   AO22x1                 2                             24
+   BUFx4                  2                             24
+   DFFHQNx1               1                             12
+   TIELOx1                1             1               41
+   ===========  ========  ============  ==============  ===============
+
+Every gate is LVT. The AO22 serves as a multiplexer with an inverter on
+its select. The tie cell of each cluster holds every input of the cluster
+low. Gates and tie cells are ``dont_touch``, so that no repair sizes,
+buffers or removes them. The flops are clocked from ``clk`` with D held
+low and Q open, and are left free, because the tree builder stops on a
+``dont_touch`` flop. They are not scan flops and stay outside the chains.
+
+The clusters are placed after global placement and legalized with the rest
+of the cells. Their centres are chosen on a 5 um grid of points in the core
+outside the macros and a 2 um halo: the first nearest the middle of the free
+points, then each point farthest from every centre so far, until every free
+point lies within the tier's radius (Manhattan) of a centre. The radius is
+40 um for cone clusters and 20 um for join clusters, which gives the
+partition 12 and 29 clusters. At the top the same rule covers the channels
+between partitions and the east region.
+
+The radii come from the change's timing. The old D input of a changed
+register keeps only the base's slack, 95 ps at SS on the worst of the
+three, and the join that ORs the new term in adds two gates. Within 20 um
+of the register and of the old D input's driver, the two gates and their
+wires cost about 60 ps. A cone in one cluster has short inner wires, and
+the new term's path has the period less the stage-2 register's
+clock-to-output, so its cluster may lie up to 40 um from the cone's
+registers (two wires of up to 40 um, about 60 ps each at SS for an x1
+driver at 0.17 fF/um). The gates that read the stage-2 registers are put
+beside them, in the nearest cluster of either tier, so that each register
+net gains only a short branch.
+
+The spares add 1,188 cells to the partition, about 4.5% of its cells, and
+117 um2 of area. Utilization counts them, so the placed partition moves by
+0.65 points. The floorplan check's window (section 5.3) moves up by 0.7
+points, from 52.3% to 54.5% to 53.0% to 55.2%, and its bad case, which
+fills every row, still fails.
+
+11.2 Decap
+----------
+
+Decap goes into the free sites after the repair on extracted parasitics and
+ahead of that stage's detailed route, so that the router sees it. The cells
+are DECAPx10 to DECAPx1 of the Vt of each gap, four sites wide and more, and
+one-site fillers close what they leave. The fill stage then finds no free
+site. The capacitance of each decap cell was measured in the kit's
+transistor models with its extracted wiring, at 1 GHz, by
+``scripts/decap_capacitance.py``. A partition holds about 111 pF at TT
+(97 pF at SS, 133 pF at FF).
+
+12. Revision 1 of the fixed ranges
+==================================
+
+Revision 1 adds the documentation prefixes to the fixed martian ranges and
+reports the revision in ``INFO[23:16]``. It reaches the routed partition as a
+metal-only ECO onto the spare cells of section 11. The four copies of the
+partition are one master, so the change is made once.
+
+12.1 Registers reached
+----------------------
+
+The new ranges are OR'ed into the fixed-range terms of stage 3, so the only
+registers whose next state changes are these three.
+
+.. table:: Registers of the change
+
+   ======================================  ====================================
+   Register                                New term
+   ======================================  ====================================
+   ``u_martian.source_hits_r3[20]``        documentation prefix of the source
+   ``u_martian.destination_hits_r3[20]``   documentation prefix of the
+                                           destination
+   ``u_maintenance.data[16]``              read return of a configuration
+                                           read of ``INFO``
+   ======================================  ====================================
+
+The patch takes the old D input of each and ORs in the new term. None of
+the three has a reset or load term in its D input: the hit registers take
+their next value at every edge of their stage clock, and ``data`` takes its
+value only under its clock gate, from a select of ``read_return`` and
+``op[1]`` that the new term carries itself. The patch's inputs are the QN
+outputs of ``u_aligner.header_r2`` (bits 288 to 319 and 360 to 447),
+``u_aligner.ipv6_r2``, and ``u_maintenance.index``, ``op`` and ``slot[4]``.
+Synthesis keeps every register's polarity, so each QN is the complement of
+the RTL's bit.
+
+12.2 Patch
+----------
+
+The patch is written as a small module of the new terms, synthesized onto
+the spare types alone at a 150 ps target, and written as a table of gates.
+Equivalence then holds the ECO's layout to the changed RTL's own synthesized
+netlist, so the patch is checked against the RTL as a whole.
+
+12.3 ECO script
+---------------
+
+The script reads the base's routed partition with its extracted parasitics
+and writes a new one, placing and moving nothing. A register's QN reaches
+its loads through a tree of buffers and inverter pairs, and the patch reads
+each input from the copy of its own polarity that lies nearest the gates
+that read it and whose paths keep 80 ps of slack at SS. The gates are first
+given points by a small force-directed placement, and then take spares in
+this order: the joins, beside the register and its old D input's driver;
+the gates that read only registers, beside those registers; and the rest
+of each cone, whole in the nearest cone cluster that still holds every type
+that it needs.
+
+.. code-block:: tcl
+
+   # Ports of the patch by query: register QN trees, old D nets, D pins
+   global_route -start_incremental
+
+   # Each gate on its spare
+   $spare setDoNotTouch 0 ; $tie_pin disconnect ; $pin connect $net
+   $d_pin disconnect ; $d_pin connect $patched_net
+
+   # Wires of every net whose pins changed
+   odb::dbWire_destroy [$net getWire]
+   global_route -end_incremental
+   estimate_parasitics -global_routing ; slack of the changed ends
+   detailed_route
+
+   # Base stages on the result
+   final stage: write the database, DEF and netlist, then extract
+   GDS merge; views, each corner in a session of its own
+
+The abstract must come out equal to the base's, byte for byte. Nothing is
+freed by this change, since it only adds terms, so no gate is tied off.
+
+The router may move the wires of nets near the ones that it routes. Every
+clock net must keep its pins, the clock pin's tree latency in each view
+must stay within 0.8 ps of the base's, and every other arc of the views is
+listed against the base's and timed again by the tops' sign-off.
+
+12.4 Sign-off
+-------------
+
+``tiv_pipe_eco1`` signs off the ECO's partition against the changed RTL,
+with a ``[frozen]`` table against the base's routed partition that keeps the
+placement, the base layers, the clock tree, the ports, the pins and the
+outline. ``tiv_eco1`` and ``tiv_revb_eco1`` sign off the base top and
+revision B, unchanged, with the ECO's partition views, GDS and report.

@@ -1,0 +1,79 @@
+..
+   ==========================================================================
+   eco-fixed-ranges.rst : runs of the fixed-range ECO on the partition
+   ==========================================================================
+
+=====================================
+Fixed-range ECO of the partition
+=====================================
+
+The ECO wires revision 1 of the fixed martian ranges (109 gates after
+mapping onto the spare types) onto the spare cells of the routed partition
+(plan, section 12). Runs E1 to E8 were made on working builds of the new
+base while the spare set and the script took their form. Each run below is
+judged on the flow's own timing after extraction, at SS for setup and FF
+for hold, and on the router's violations.
+
+1. Runs
+=======
+
+The table lists each run with the change that it tried and what it gave.
+
+.. table:: ECO runs
+
+   ====  ==========================================  =========  =========  ========  ==========  =============
+   Run   Change                                      Changed    Partition  Router    Nets moved  Clock nets
+                                                     paths, SS  WNS, SS              by router   moved
+   ====  ==========================================  =========  =========  ========  ==========  =============
+   E1    16 clusters of 24 within 30 um, each gate   stopped    n/a        73 left   n/a         n/a
+         to the nearest spare of its type                                  after 21
+                                                                           min
+   E2    E1, inputs from the register tree's         -380.4     -380.4     0, in     1,685       11
+         nearest buffered copy                                             21 min
+   E3    12 cone clusters of 70 within 40 um, each   -204.3     n/a        0         n/a         n/a
+         cone in one cluster                         (global
+                                                     route)
+   E4    E3 with 29 join clusters within 20 um for   +20.8      -21.5      0, in     832         7
+         the OR into each old D input                                      22 s
+   E5    E4, gates that read registers beside them   +52.7      +4.2       0         904         4
+         from the copy nearest each with 80 ps of
+         slack, cone clusters ranked by distance
+   ====  ==========================================  =========  =========  ========  ==========  =============
+
+2. Causes and fixes
+===================
+
+E1 took gates one by one from the nearest cluster of their type. A cone of
+this change holds about 50 gates, and a cluster held only four or five of
+each type, so a cone spread over up to eight clusters with wires of 60 to
+165 um between its gates. The router then had to move nets in the dense
+header rows and did not converge.
+
+In E2 the worst path was the old D input of ``source_hits_r3[20]``: the
+OR of the new term had been put in the cone's cluster, 60 um away, which
+added about 300 ps to a path that kept 95 ps in the base. The register
+nets that the patch reads also gained long branches from x1 scan flops,
+which slowed the base's checksum paths by about 100 ps.
+
+E3 put each cone in one cluster of 70 spares, which brought the inner
+wires under 5 um and the router's run from 21 minutes to 22 seconds. E4
+added the join clusters, so that the OR sits beside its register. The
+changed paths then met timing, but the base's checksum paths from
+``header_r2`` missed by up to 21.5 ps, because the cone's first gates read
+the registers from the cone's cluster.
+
+In E5 the gates that read only registers are placed beside them, in the
+nearest cluster of either tier, and each of their pins reads the copy of
+the register's tree (through buffers and inverter pairs) nearest it whose
+paths keep 80 ps at SS. The partition's worst setup stayed that of the
+base, and the clock pin's tree latency in each view moved by at most
+0.36 ps.
+
+3. Base changes made alongside
+==============================
+
+The base's routed repair aimed at 8 and 10 ps of setup margin; it now aims
+at 30 ps, so that the paths that an ECO loads start with some room. The
+clock tree's cluster diameter went from 20 to 15 um after the base with
+spares measured 41.0 ps of skew over every sink against the partition's
+40 ps, and 29.6 ps after the change.

@@ -191,24 +191,48 @@ dict for {port instance} $patched_registers {
 
 # An input's point is the driver of the copy that the patch reads; the
 # copy is chosen again once the gates that read it have their points.
-# The branch loads the copy's driver, and so every path through it: a
-# copy whose paths keep less than copy_slack ps at SS costs as much as
-# 200 um of extra distance, and one driven by an x1 cell or a register as
-# much as 30 um.
-set copy_slack 80
-proc slack_penalty {driver} {
-  global copy_slack
+# The branch loads the copy's driver, and so every path through it. Each
+# copy is known by the slack of the paths through its driver at SS, its
+# arrival after the register's own output, and the delay that a fF of
+# load adds at its driver (6 ps for an x1 cell or a register, 3 ps else).
+proc copy_figures {driver} {
   set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
   set path [find_timing_paths -through $pin -path_delay max -corner slow]
-  set penalty 0
-  if {[llength $path] && [get_property $path slack] < $copy_slack} {
-    set penalty [dbu 200]
+  set slack 1000.0
+  if {[llength $path]} {
+    set slack [get_property $path slack]
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} {
+    fail "no arrival at [get_full_name $pin]"
   }
   set master [[$driver getInst] getMaster]
-  if {[string match *x1_* [$master getName]] || [$master isSequential]} {
-    incr penalty [dbu 30]
+  set per_ff [expr {[string match *x1_* [$master getName]] || [$master isSequential] ? 6.0 : 3.0}]
+  list $slack [expr {max(0.0, $arrival - $::register_arrival)}] $per_ff
+}
+
+# Cost of reading a copy at a point, in ps: the wire (1 ps a um), the
+# copy's lateness, 30 for a weak driver and 200 for a copy whose paths
+# keep less than copy_slack at SS
+set copy_slack 80.0
+set penalties {}
+proc copy_cost_at {copy target_x target_y} {
+  global penalties copy_slack
+  set driver [$copy getFirstOutput]
+  set key [$copy getName]
+  if {![dict exists $penalties $key]} {
+    dict set penalties $key [copy_figures $driver]
   }
-  return $penalty
+  lassign [dict get $penalties $key] slack lateness per_ff
+  lassign [centre [$driver getInst]] x y
+  set cost [expr {[microns [expr {abs($x - $target_x) + abs($y - $target_y)}]] + $lateness}]
+  if {$per_ff > 3.0} {
+    set cost [expr {$cost + 30.0}]
+  }
+  if {$slack < $copy_slack} {
+    set cost [expr {$cost + 200.0}]
+  }
+  return $cost
 }
 
 proc choose_copies {} {
@@ -223,14 +247,13 @@ proc choose_copies {} {
       lappend readers [dict get $gate_point $name]
     }
     lassign [centre_of $readers] target_x target_y
-    set register_net [[iterm_of {*}$pin] getNet]
+    set register_pin [iterm_of {*}$pin]
+    set register_net [$register_pin getNet]
+    set ::register_arrival [get_property [get_pins [[$register_pin getInst] getName]/QN] arrival_max_rise]
     set best {}
     set best_cost {}
     foreach copy [buffer_copies $register_net] {
-      set driver [$copy getFirstOutput]
-      lassign [centre [$driver getInst]] x y
-      set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
-      set cost [expr {$distance + [slack_penalty $driver]}]
+      set cost [copy_cost_at $copy $target_x $target_y]
       if {$best_cost eq {} || $cost < $best_cost} {
         set best $copy
         set best_cost $cost
@@ -465,19 +488,10 @@ dict for {output members} $cones {
 }
 
 # Each pin that reads a register takes, from that register's tree, the
-# copy of its own polarity nearest its spare among those whose paths keep
-# copy_slack at SS, or the nearest copy where none does.
-set penalties {}
+# copy of its own polarity that costs least at its spare.
 proc copy_cost {copy inst} {
-  global penalties
-  set driver [$copy getFirstOutput]
-  set key [$copy getName]
-  if {![dict exists $penalties $key]} {
-    dict set penalties $key [slack_penalty $driver]
-  }
-  lassign [centre [$driver getInst]] x y
   lassign [centre $inst] target_x target_y
-  expr {abs($x - $target_x) + abs($y - $target_y) + [dict get $penalties $key]}
+  copy_cost_at $copy $target_x $target_y
 }
 
 set reader_nets {}
@@ -487,7 +501,9 @@ foreach gate $patch_gates {
   set inst [dict get $assignment $name]
   foreach {pin net} $pins {
     if {![dict exists $port_pins $net]} continue
-    set register_net [[iterm_of {*}[dict get $port_pins $net]] getNet]
+    set register_pin [iterm_of {*}[dict get $port_pins $net]]
+    set register_net [$register_pin getNet]
+    set ::register_arrival [get_property [get_pins [[$register_pin getInst] getName]/QN] arrival_max_rise]
     set best {}
     set best_cost {}
     foreach copy [buffer_copies $register_net] {

@@ -167,17 +167,19 @@ $(ECO1)/eco1.rpt: $(ECO1)/views/tiv_pipe.lef $(ECO1)/6_final.gds $(ECO1)/net_cha
 	@if awk 'NR > 1 && NR <= 5 && $$3 < 0 { found = 1 } END { exit !found }' $(ECO1)/6_final_timing.rpt; then \
 	  echo "the ECO misses timing in the partition"; exit 1; fi
 
-eco1: $(ECO1)/eco1.rpt $(ECO1)/1_synth.v
+# The changed RTL's netlist comes first, so that sign-off has its
+# reference even when the ECO's own checks fail.
+eco1: $(ECO1)/1_synth.v $(ECO1)/eco1.rpt
 
 # ----------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------
 
 # The routed partition after the ECO, with every spare cell marked on M7
-# and the spares that the ECO took on M6
+# and the spares that the ECO took on M9
 eco1-picture: $(ECO1)/6_final.odb
 	@mkdir -p doc/images
-	@{ echo 'spare_* M7'; awk '/^Gate placement/ { on = 1; next } on && /spare_/ { print $$2, "M6" } \
+	@{ echo 'spare_* M7'; awk '/^Gate placement/ { on = 1; next } on && /spare_/ { print $$2, "M9" } \
 	  on && /^$$/ { exit }' $(ECO1)/1_eco_patch.rpt; } > $(ECO1)/picture_marks.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO1)/6_final.def PICTURE_LEFS= PICTURE_RESOLUTION=0.1 \
 	  PICTURE_MARK_FILE=$(ECO1)/picture_marks.txt PICTURE_PNG=doc/images/tiv_pipe_eco1_spares.png \

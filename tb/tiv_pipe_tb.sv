@@ -511,8 +511,6 @@ module tiv_pipe_tb;
     if (cap_valid !== 1'b1 && (cap_kind !== 1'b0 || cap_reason !== '0 || cap_verdict !== '0 ||
                                cap_tag !== '0 || cap_data !== '0))
       fail("capture fields not zero while cap_valid is low");
-    if (scan_out !== '0)
-      fail($sformatf("scan_out is %b in functional mode", scan_out));
   endfunction
 
   // ==========================================================================

@@ -74,6 +74,19 @@ $(ECO1)/6_final.gds: $(ECO1)/6_final_gds.stamp
 	  || { tail -20 $(ECO1)/6_final_gds.log; exit 1; }
 	@tail -1 $(ECO1)/6_final_gds.log
 
+# The tops are not changed, but their GDS holds the partition's layout:
+# each is merged again from its own DEF with the ECO's partition.
+ECO1_TOPS := $(BUILD_ROOT)/tiv_eco1 $(BUILD_ROOT)/tiv_revb_eco1
+eco1_top_def = $(BUILD_ROOT)/$(if $(findstring revb,$(1)),tiv_revb,tiv)/6_final.def
+
+$(addsuffix /6_final.gds,$(ECO1_TOPS)): %/6_final.gds: $(ECO1)/6_final.gds flow/gds_merge.py
+	@mkdir -p $*
+	$(PYTHON) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(call eco1_top_def,$*) \
+	  --top tiv $(addprefix --lef ,$(filter-out %tiv_pipe.lef,$(GDS_LEFS)) $(ECO1)/views/tiv_pipe.lef) \
+	  $(addprefix --gds ,$(filter-out %tiv_pipe/6_final.gds,$(GDS_CELLS)) $(ECO1)/6_final.gds) \
+	  --allow-empty 'fakeram_.*' --out $@ > $*/6_final_gds.log 2>&1 || { tail -20 $*/6_final_gds.log; exit 1; }
+	@tail -1 $*/6_final_gds.log
+
 # Views, each corner in a session of its own. A metal-only change must
 # leave the abstract as it was, so the LEF is held to the base's.
 $(ECO1)/views.stamp: $(ECO1)/6_final.odb flow/views.tcl $(ECO1_COMMON) FORCE
@@ -169,7 +182,7 @@ $(ECO1)/eco1.rpt: $(ECO1)/views/tiv_pipe.lef $(ECO1)/6_final.gds $(ECO1)/net_cha
 
 # The changed RTL's netlist comes first, so that sign-off has its
 # reference even when the ECO's own checks fail.
-eco1: $(ECO1)/1_synth.v $(ECO1)/eco1.rpt
+eco1: $(ECO1)/1_synth.v $(addsuffix /6_final.gds,$(ECO1_TOPS)) $(ECO1)/eco1.rpt
 
 # ----------------------------------------------------------------------
 # Picture

@@ -10,7 +10,7 @@ design  = "designs/tiv_eco1.json"
 [files]
 synth = "build/tiv/1_synth.v"
 def   = "build/tiv/6_final.def"
-gds   = "build/tiv/6_final.gds"
+gds   = "build/tiv_eco1/6_final.gds"
 
 [[macro]]
 name   = "tiv_pipe"

@@ -154,7 +154,11 @@ and the test or run that covers it.
 
 The results of the covering tests and runs are kept in the README's results
 table and in the run records. Release 1.0 (runs P15, T18 and B1) covers
-every finding, revision B's included.
+findings 1 to 19. For findings 20 to 24, the build of release 1.1 (runs
+P16 and E6) shows the changed paths meeting timing, the clock pin's
+latency within 0.77 ps and equivalence to the changed RTL; finding 20 is
+not closed, because the patch's reads of the header registers still cost
+one base path 7.0 ps at sign-off.
 
 3. Surviving mutants
 ====================

@@ -241,7 +241,24 @@ The constraints place the port delays with a procedure of the sign-off
 command (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), which must be
 at hand wherever they are read.
 
-8. Estimates
+The fixed-range ECO (``make eco1``) writes the changed partition's files to
+``build/tiv_pipe_eco1``: database, DEF, netlist, SPEF, GDS and the three
+timing views, with an abstract equal to the base's, and the tops' GDS
+merged again with that partition to ``build/tiv_eco1`` and
+``build/tiv_revb_eco1``. The tops' own views do not change. The hand-off
+does not collect these yet, because the ECO is not signed off.
+
+8. Spare cells
+==============
+
+Each level carries spare cells for later changes in metal alone: clusters
+named ``spare_c*`` that can hold a cone of about 50 gates, and smaller
+ones named ``spare_g*`` beside any register. Their inputs are held low by
+the tie cell of their cluster, and their gates are ``dont_touch``. The
+flops (``spare_c*_DFFHQNx1_0``) are clocked and outside the scan chains.
+A chip-level tool must not remove them as unloaded logic.
+
+9. Estimates
 ============
 
 Some figures rest on models that are not characterized, and are estimates.
@@ -253,11 +270,15 @@ Some figures rest on models that are not characterized, and are estimates.
 * Memory power is taken as 3 mW a macro, not from a model, so the power of
   both levels and the IR drop of section 5 are estimates.
 
-9. Software
-===========
+10. Software
+============
 
 Software must wait for the clearing after a main reset (``CAP_STATUS`` bit 16
 low, and the binding engine no longer busy) before it loads bindings, and
 must load the four ways of every pipe before it sets the anti-spoof enable.
 A binding write replaces both bindings of a word, so software keeps the
 other binding by reading the word back first.
+
+Software reads ``INFO[23:16]`` of each pipe to learn which table of fixed
+martian ranges the pipe applies: 0 for the base partition, 1 after the
+fixed-range ECO.

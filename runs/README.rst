@@ -57,6 +57,10 @@ is beside this file.
    T17      tiv       T16, swaps to 6.5 ps, P13 views, kept   GDS      +31.3       0       +7.9      0 e    0       44,874
    P15      tiv_pipe  release 1.0 build, clean checkout       GDS      +5.6        0       +6.8      9 e    0       27,034, 9,859
    T18      tiv       release 1.0 build, paired M8 and P13    GDS      +21.0       0       +7.8      22 e   0       45,305, 85,194
+   P16      tiv_pipe  spares, decap, minimum budgets          GDS      +6.6        0       +7.8      0 e    0       29,940
+   T19      tiv       spares and decap, views of P16          GDS      +29.6       0       +8.0      0 e    0       48,042
+   B2       tiv       revision B on T19                       GDS      +28.0       0       +7.7      n/a    0       344 resized
+   E6       tiv_pipe  fixed-range ECO on P16                  GDS      -25.4       -64     +7.8      n/a    0       109 spares wired
    B1       tiv       revision-B ECO on T18                   GDS      +21.0       0       +7.6      0 e    0       45,305, 85,259
    =======  ========  ======================================  =======  ==========  ======  ========  =====  ======  ========================
 
@@ -76,7 +80,11 @@ and ``signoff-tiv_revb.txt`` hold the console output of the whole sign-off
 run of each configuration on the release build (P15, T18 and B1, commit
 d43193e), ``signoff-release.txt`` the verdicts of ``signoff run --release``
 on the same build, and ``own-checks-release.rst`` the project's own checks
-on it.
+on it. ``release-1-1.rst`` records the clean build of release 1.1 (runs
+P16, T19, B2 and E6, commit 52c0b91) and its sign-off, with the verdict
+lines of each configuration in ``release-1-1-signoff.txt``, and
+``eco-fixed-ranges.rst`` the runs of the fixed-range ECO (E1 to E5) that
+led to E6.
 Runs P2, P3, T2 and T3 are described in their commit messages and below.
 
 P2 and P3. With 16 IPv4 and 4 IPv6 prefixes the partition placed 25,403

@@ -77,3 +77,22 @@ at 30 ps, so that the paths that an ECO loads start with some room. The
 clock tree's cluster diameter went from 20 to 15 um after the base with
 spares measured 41.0 ps of skew over every sink against the partition's
 40 ps, and 29.6 ps after the change.
+
+4. Release base and later attempts
+==================================
+
+On the release base (P16, with the narrower clock clusters) the script of
+E5 picked a copy six inverters deep for one read, and the source cone
+missed by 255 ps at global route. Counting each copy's lateness after the
+register's output fixed that. E6, the release run, then met the changed
+paths but left the base's checksum paths 25.4 ps short by the flow's
+timing and 7.0 ps short at sign-off, with one slew of 0.355 ns on the
+134 um wire from a reader in cluster c6 to the cone in c11.
+
+Two further attempts were judged at global route and not kept. A cost
+that weighs the load that a branch adds against the copy's slack chose
+the register's own QN for all but one read and left -56.2 ps. A spare
+BUFx4 at the head of every new net over 60 um, with a heavier cost on weak
+drivers, left the source cone at -208.9 ps. The next step is a repair
+stage that buffers long ECO nets from the spares and moves the reads that
+slow a base path to another copy, judged on the extracted result.

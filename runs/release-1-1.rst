@@ -102,10 +102,14 @@ band over pipe 3, in revision B on this top (B2) as in ``tiv_revb_eco1``.
 The tops' ECO configurations read a top GDS merged with the base
 partition in this run, so their lvs and drc found the partition's layout
 unlike its ECO abstract. Commit d38a241 merges the tops' GDS again with
-the ECO's partition; that was not rerun.
+the ECO's partition. On the same build at that commit (56cb125), the
+top's GDS merged again and ``signoff run signoff/tiv_eco1.toml --only
+lvs`` passes 7 of 7; drc and the rest of those two configurations were
+not rerun.
 
 The drc check samples windows. On the ECO's partition the default draw
 ran 42 of 208 windows; seeds 2 and 3 ran 42 others each, and none found a
 violation (14,671 and 15,005 markers in rules that stock blocks break
-too). Seeds 2 and 3 on the top were still running when this record was
-written.
+too). On the top (``tiv``) the default draw ran 205 of 1,024 windows;
+seeds 2 and 3 ran 205 others each, and neither found a violation (89,832
+and 89,954 markers in rules that stock blocks break too).

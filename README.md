@@ -37,7 +37,7 @@ are its verdicts.
 | `tiv_pipe_revb` | SIGNOFF PASS (27 checks) | |
 | `tiv_pipe_eco1` | SIGNOFF FAIL (26 passed) | setup -7.0 ps at SS on one base path from `u_aligner.header_r2[293]`; slew 0.355 ns at SS on one spare's input (limit 0.32 ns) |
 | `tiv` | SIGNOFF FAIL (27 passed) | static IR drop 2.18% on VDD and 2.11% on VSS, over the top's 2% share |
-| `tiv_eco1` | SIGNOFF FAIL (23 passed) | IR drop as `tiv`; the partition view's minimum period (913 ps); the partition's report (levels); lvs and drc found the base partition in the top's GDS, which this run did not merge again (fixed in d38a241, not rerun) |
+| `tiv_eco1` | SIGNOFF FAIL (23 passed) | IR drop as `tiv`; the partition view's minimum period (913 ps); the partition's report (levels); lvs and drc found the base partition in the top's GDS, which this run did not merge again (fixed in d38a241; lvs passes on the merged GDS, the rest not rerun) |
 | `tiv_revb` | SIGNOFF FAIL (28 passed, frozen among them) | IR drop 2.18% and 2.11%, as `tiv` |
 | `tiv_revb_eco1` | SIGNOFF FAIL (24 passed) | as `tiv_eco1` |
 
@@ -73,8 +73,8 @@ Open items are listed below.
   these and the track check of revision B.
 - The drc check samples 42 of the partition's 208 windows a seed. Seeds 2
   and 3 on the ECO's partition each ran 42 more windows and found no
-  violation. The top's further seeds were still running when this release
-  was recorded.
+  violation. Seeds 2 and 3 on the top ran 205 more of its 1,024 windows
+  each and found none.
 - Two mutants of the partition (107, 109) survive its own bench as they
   survived the top's. Each is argued in the design review and listed in
   the pending list, with the top's three.

@@ -166,7 +166,8 @@ one base path 7.0 ps at sign-off.
 Five mutants of sign-off's mutants check survive every test, and no test
 written from the specification can kill them, because each changes nothing
 that a port, a register read or a capture record can show. They are listed
-below with the argument, and also in the pending list. Each argument was
+below with the argument. The mutants check passes with them, so they are
+not on the pending list. Each argument was
 checked in a scratch simulation, which is not kept in the repository: the
 mutant ran beside the unmutated RTL on every bench test, and no output port
 differed in any cycle.

@@ -57,6 +57,11 @@ is beside this file.
    T17      tiv       T16, swaps to 6.5 ps, P13 views, kept   GDS      +31.3       0       +7.9      0 e    0       44,874
    P15      tiv_pipe  release 1.0 build, clean checkout       GDS      +5.6        0       +6.8      9 e    0       27,034, 9,859
    T18      tiv       release 1.0 build, paired M8 and P13    GDS      +21.0       0       +7.8      22 e   0       45,305, 85,194
+   E1       tiv_pipe  ECO, gates to nearest spares, stopped   route    n/a         n/a     n/a       n/a    73      95 spares wired
+   E2       tiv_pipe  E1, buffered copies of the registers    GDS      -380.4      -2,431  -11.8     n/a    0       95 spares wired
+   E3       tiv_pipe  cone clusters of 70 within 40 um        glob.    -204.3      n/a     n/a       n/a    n/a     109 spares wired
+   E4       tiv_pipe  E3 with join clusters within 20 um      GDS      -21.5       -166    +7.7      n/a    0       109 spares wired
+   E5       tiv_pipe  E4, readers beside their registers      GDS      +4.2        0       +5.1      n/a    0       109 spares wired
    P16      tiv_pipe  spares, decap, minimum budgets          GDS      +6.6        0       +7.8      0 e    0       29,940
    T19      tiv       spares and decap, views of P16          GDS      +29.6       0       +8.0      0 e    0       48,042
    B2       tiv       revision B on T19                       GDS      +28.0       0       +7.7      n/a    0       344 resized
@@ -83,8 +88,8 @@ on the same build, and ``own-checks-release.rst`` the project's own checks
 on it. ``release-1-1.rst`` records the clean build of release 1.1 (runs
 P16, T19, B2 and E6, commit 52c0b91) and its sign-off, with the verdict
 lines of each configuration in ``release-1-1-signoff.txt``, and
-``eco-fixed-ranges.rst`` the runs of the fixed-range ECO (E1 to E5) that
-led to E6.
+``eco-fixed-ranges.rst`` the runs of the fixed-range ECO (E1 to E5, on
+working builds of the new base before P16) that led to E6.
 Runs P2, P3, T2 and T3 are described in their commit messages and below.
 
 P2 and P3. With 16 IPv4 and 4 IPv6 prefixes the partition placed 25,403

@@ -76,8 +76,12 @@ Open items are listed below.
   violation. Seeds 2 and 3 on the top ran 205 more of its 1,024 windows
   each and found none.
 - Two mutants of the partition (107, 109) survive its own bench as they
-  survived the top's. Each is argued in the design review and listed in
-  the pending list, with the top's three.
+  survived the top's, and three survive at the top. Each is argued in the
+  design review. The mutants check passes with them (30/30 and 18/20 in
+  the partition, 29/30 and 18/20 at the top), so they are not on the
+  pending list, which holds only checks that fail.
+- `signoff/pending` lists every failing check of the release 1.1 build
+  above with its figure and run, and the two own checks that fail.
 - `tiv_pipe_revb` reads the base partition's files, and sign-off refuses a
   frozen table whose start is the final layout itself, so that level has
   none.

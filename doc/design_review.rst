@@ -163,7 +163,9 @@ spare inverters, which closes finding 20 (the earlier build, E6, missed
 one base path by 7.0 ps). Finding 24 is not closed: the clock pin's tree
 latency in the views moves by 2.36 ps against the bound of 0.8 ps, from
 coupling of the new nets onto a stage clock's root, and the ECO's own
-check fails on it.
+check fails on it. Seven further ways of keeping the ECO's wires off the
+tree (runs E14 to E20) failed, the best at 1.89 ps (E15); the runs and
+their cause are in the fixed-range ECO's run record, section 6.
 
 3. Surviving mutants
 ====================

@@ -989,6 +989,13 @@ clock net must keep its pins, the clock pin's tree latency in each view
 must stay within 0.8 ps of the base's, and every other arc of the views is
 listed against the base's and timed again by the tops' sign-off.
 
+The release 1.1 ECO misses the latency bound: 2.36 ps at SS (run E13).
+Capacity cuts, new nets below the tree's layers, spacing rules, rounds of
+rerouting and blocks beside the tree's wires (runs E14 to E20) did not
+bring it within the bound, since the router takes up and lays again the
+wires beside the nets that it routes, the tree's among them. The bound is
+kept, and the item is open.
+
 12.4 Sign-off
 -------------
 

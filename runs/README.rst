@@ -83,6 +83,13 @@ is beside this file.
    T22      tiv       release 1.1 build, clean checkout       GDS      +48.9       0       +8.1      4 e    0       47,602
    B6       tiv       release 1.1 build, revision B on T22    GDS      +27.6       0       +6.8      n/a    0       344 resized, 7 guides
    E13      tiv_pipe  release 1.1 build, ECO on P18           GDS      +6.7        0       +7.4      n/a    0       181 spares wired
+   E14      tiv_pipe  route capacity cut by clock wires       GDS      n/a         n/a     n/a       n/a    n/a     latency 16.55 ps
+   E15      tiv_pipe  new nets on M2 and M3                   GDS      +6.5        0       +6.2      n/a    0       latency 1.89 ps
+   E16      tiv_pipe  spacing rule on new nets, stopped       route    n/a         n/a     n/a       n/a    n/a     -2.7 ps at glob.
+   E17      tiv_pipe  blocked tracks and reroutes, stopped    route    n/a         n/a     n/a       n/a    n/a     70 nets left
+   E18      tiv_pipe  reroute rounds on M2 and M3, stopped    route    n/a         n/a     n/a       n/a    n/a     104 nets left
+   E19      tiv_pipe  tracks beside clock wires blocked       GDS      n/a         n/a     n/a       n/a    n/a     latency 51.40 ps
+   E20      tiv_pipe  E19, line ends kept clear               GDS      n/a         n/a     n/a       n/a    n/a     latency 36.00 ps
    =======  ========  ======================================  =======  ==========  ======  ========  =====  ======  ========================
 
 2. Records
@@ -106,8 +113,8 @@ P18, T22, B6 and E13, commit 7d7b3ee) and its sign-off, and the earlier
 build of 52c0b91 (P16, T19, B2 and E6), with the verdict lines of each
 configuration in ``release-1-1-signoff.txt``, and
 ``eco-fixed-ranges.rst`` the runs of the fixed-range ECO (E1 to E5, on
-working builds of the new base before P16) that led to E6, and E7 to E12
-after it. ``flow-ir-margin.rst`` also records T20, and ``revision-b.rst``
+working builds of the new base before P16) that led to E6, E7 to E12
+after it, and E14 to E20 on the views' clock latency. ``flow-ir-margin.rst`` also records T20, and ``revision-b.rst``
 B2 to B5.
 Runs P2, P3, T2 and T3 are described in their commit messages and below.
 

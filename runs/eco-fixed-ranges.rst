@@ -121,15 +121,17 @@ lost 101 to 112 ps each in the same way.
    E7    copies read through a pair of spare        met        +6.7       n/a         0         2.03 ps
          inverters where the readers would take
          more than the slack less 35 ps (27
-         pairs); a BUFx4 on new nets over 90 um (7)
+         pairs); a BUFx4 on new nets over 90 um
+         (7)
    E8    E7 with the BUFx4 on nets over 125 um (1)  +55.1,     +6.7       361.7 ps;   0         2.19 ps
                                                     +38.3,     (sign-off  sign-off
                                                     +83.9      +6.4)      0.333 ns,
-                                                                          3 pins over
+                                                                          3 pins
+                                                                          over
    E9    a BUFx4 on each new net over 250 ps of     met        +6.7       337.3 ps    0         2.36 ps
          slew on its global route (18)
    E10   E9, the second inverter of each pair at    -253.6     n/a        n/a         n/a       n/a
-         the midpoint towards the readers          (global
+         the midpoint towards the readers           (global
                                                     route),
                                                     stopped
    E11   targets of 220 and 230 ps, each buffer     -47.7      n/a        364 to      n/a       n/a
@@ -160,3 +162,71 @@ of coupling to three of the new nets (E8: ``eco1_read23``, ``eco1_read2``,
 ``eco1_read22``) and the rest from neighbours that the router moved. The
 new nets must cross the header region, where the stage clocks' roots run,
 to reach the cone clusters.
+
+6. The views' clock latency (E14 to E20)
+========================================
+
+Runs E14 to E20 tried to keep the ECO's wires off the clock tree, so that
+the clock pin's tree latency in the views stays within the plan's 0.8 ps
+(section 12.3). Each ran the ECO of E13 on the release build's partition
+(P18), changed only as the table says, to the views or until it was
+stopped. None was kept: ``eco/fixed_ranges.tcl`` is E13's.
+
+.. table:: Attempts on the views' clock latency
+
+   ====  ===========================================  ===============  ================================
+   Run   Change                                       Latency, SS      What happened
+   ====  ===========================================  ===============  ================================
+   E13   none (release build)                         2.36 ps          new and moved nets beside
+                                                                       ``clknet_0__06512_``: 2.9 fF
+   E14   global-route capacity of M4 and M5 cut to    16.55 ps         the new nets' guides were
+         nothing within 0.3 um of the tree's upper                     unchanged (91 guide boxes on a
+         wires (1,885 regions); with every clock                       clock wire's gcells, 83 in
+         wire (4,414), stopped at global route                         E13); the global route's pass
+                                                                       round the congestion moved
+                                                                       ``clknet_2_4__f__06509_``
+                                                                       (+11.7 fF)
+   E15   new nets routed on M2 and M3 only            1.89 ps (TT      changed paths +57.1, +43.3,
+                                                      1.70, FF 1.57)   +86.3 ps at SS; the rest is
+                                                                       nets that the router moved:
+                                                                       ``_08941_`` adds 1.62 fF to
+                                                                       ``clknet_0__06512_`` and 1.50 fF
+                                                                       to ``clknet_4_11__f_clk``
+   E16   a rule of four times the spacing on M4 and   n/a, stopped     global route -2.7 ps to
+         M5 for the new nets; for every routed net                     ``source_hits_r3[20]``, router
+                                                                       held at 16 violations; for
+                                                                       every routed net -260.6 ps and
+                                                                       23 buffers
+   E17   after the route, the tracks that a net held  n/a, stopped     107 nets over 375 um beside
+         within 2 tracks of a clock wire are                           clock wires; at 3 tracks 134,
+         blocked and the net routed again, up to 4                     82 and 70 nets in three rounds
+         rounds
+   E18   after the route, each net newly beside a     n/a, stopped     215 then 263 nets; without
+         clock wire routed again on M2 and M3 (with                    E15's rule 252, 256 and 334
+         E15's rule); upper wires only, by length                      nets and 12,743 violations in
+         against the base                                              the fourth route; upper wires
+                                                                       only 115 then 104 nets
+   E19   before the detailed route, every free        51.40 ps         router clean, but it took up
+         stretch within 2 tracks of the tree's upper                   ``clknet_0_clk`` (82.5 to
+         wires on M4 and M5 blocked (7,778                             117.9 um) and
+         stretches, 11,779 um), the blocks taken                       ``clknet_2_4__f__06509_`` (120.4
+         out after; the same with the base's clock                     to 154.6 um) and routed them
+         wires kept free of blocks                                     round the blocks
+   E20   E19 with the tracks beside each line end     36.00 ps at 1    at 1 track the router took up
+         kept clear; at 1 and at 2 tracks             track; 2 tracks  ``clknet_0_clk`` again (82.5 to
+                                                      failed           96.1 um); at 2 tracks it left
+                                                                       19 violations and extraction
+                                                                       refused the shorts
+   ====  ===========================================  ===============  ================================
+
+The cause is the same in every run. The detailed route takes up the wires
+of nets beside the ones that it routes, clock nets among them, and lays
+them again where it finds room; the global route's pass round the
+congestion that the new nets leave does the same. Moved nets land beside
+clock wires as often as new ones (E15), rounds of rerouting move more nets
+than they settle (E17, E18), and blocks that keep the tracks beside the
+tree free make the router send a clock net that it took up round them
+(E19, E20). The tree's wires cannot be held fixed through the router. The
+best figure is E15's 1.89 ps, against E13's 2.36 ps; it still misses the
+bound, so E13 stands, and the views' bound stays open with its cause. Both
+tops pass sign-off with E13's views, with flat timing among their checks.

@@ -23,17 +23,17 @@ The verdict lines of each console are in ``release-1-1-signoff.txt``.
 
 .. table:: Sign-off of the release 1.1 build of 7d7b3ee
 
-   ================  ======================  =========================================
-   Configuration     Verdict                 Worst setup (SS) and hold (FF)
-   ================  ======================  =========================================
-   ``tiv_pipe``      SIGNOFF PASS, 27        +6.2 ps, +3.9 ps
-   ``tiv_pipe_revb`` SIGNOFF PASS, 27        +6.2 ps, +3.9 ps
-   ``tiv_pipe_eco1`` SIGNOFF PASS, 28        +6.0 ps, +4.1 ps
-   ``tiv``           SIGNOFF PASS, 28        +53.9 ps, +3.1 ps
-   ``tiv_eco1``      SIGNOFF PASS, 28        +53.9 ps, +3.1 ps
-   ``tiv_revb``      SIGNOFF PASS, 29        +23.4 ps, +3.1 ps
-   ``tiv_revb_eco1`` SIGNOFF PASS, 29        +23.3 ps, +3.1 ps
-   ================  ======================  =========================================
+   ==================  ======================  =========================================
+   Configuration       Verdict                 Worst setup (SS) and hold (FF)
+   ==================  ======================  =========================================
+   ``tiv_pipe``        SIGNOFF PASS, 27        +6.2 ps, +3.9 ps
+   ``tiv_pipe_revb``   SIGNOFF PASS, 27        +6.2 ps, +3.9 ps
+   ``tiv_pipe_eco1``   SIGNOFF PASS, 28        +6.0 ps, +4.1 ps
+   ``tiv``             SIGNOFF PASS, 28        +53.9 ps, +3.1 ps
+   ``tiv_eco1``        SIGNOFF PASS, 28        +53.9 ps, +3.1 ps
+   ``tiv_revb``        SIGNOFF PASS, 29        +23.4 ps, +3.1 ps
+   ``tiv_revb_eco1``   SIGNOFF PASS, 29        +23.3 ps, +3.1 ps
+   ==================  ======================  =========================================
 
 The lock check is not applicable in the clean checkout, which has no lock
 beside it. The tops' static drop is 1.73% on VDD and 1.68% on VSS (1.74%
@@ -120,17 +120,17 @@ lines are in ``release-1-1-signoff.txt``.
 
 .. table:: Sign-off of the release 1.1 build
 
-   ================  ======================  =====================================================
-   Configuration     Verdict                 Failed checks
-   ================  ======================  =====================================================
-   ``tiv_pipe``      SIGNOFF PASS, 27        none
-   ``tiv_pipe_revb`` SIGNOFF PASS, 27        none
-   ``tiv_pipe_eco1`` SIGNOFF FAIL, 26        slack (-7.0 ps at SS), electrical (one slew)
-   ``tiv``           SIGNOFF FAIL, 27        ir (2.18% VDD, 2.11% VSS)
-   ``tiv_eco1``      SIGNOFF FAIL, 23        ir, slack (view's minimum period), levels, lvs, drc
-   ``tiv_revb``      SIGNOFF FAIL, 28        ir (as ``tiv``)
-   ``tiv_revb_eco1`` SIGNOFF FAIL, 24        ir, slack, levels, lvs, drc (as ``tiv_eco1``)
-   ================  ======================  =====================================================
+   ==================  ======================  =====================================================
+   Configuration       Verdict                 Failed checks
+   ==================  ======================  =====================================================
+   ``tiv_pipe``        SIGNOFF PASS, 27        none
+   ``tiv_pipe_revb``   SIGNOFF PASS, 27        none
+   ``tiv_pipe_eco1``   SIGNOFF FAIL, 26        slack (-7.0 ps at SS), electrical (one slew)
+   ``tiv``             SIGNOFF FAIL, 27        ir (2.18% VDD, 2.11% VSS)
+   ``tiv_eco1``        SIGNOFF FAIL, 23        ir, slack (view's minimum period), levels, lvs, drc
+   ``tiv_revb``        SIGNOFF FAIL, 28        ir (as ``tiv``)
+   ``tiv_revb_eco1``   SIGNOFF FAIL, 24        ir, slack, levels, lvs, drc (as ``tiv_eco1``)
+   ==================  ======================  =====================================================
 
 The lock check is not applicable in the clean checkout, which has no lock
 beside it; ``signoff lock`` passes in the working tree. ``--release`` was

@@ -63,7 +63,14 @@ Open items are listed below.
   coupling to them. `make eco1` therefore fails, and so does `make
   signoff` at its end, although every sign-off run passes; the tops'
   sign-off with the ECO's views (`tiv_eco1`, `tiv_revb_eco1`) times the
-  effect. It is the one row of `signoff/pending`.
+  effect. It is the one row of `signoff/pending`. Seven further attempts
+  to keep the ECO's wires off the tree (E14 to E20: capacity cuts, new
+  nets below the tree's layers, spacing rules, rounds of rerouting, and
+  blocks beside the tree's wires) failed: the router takes up and lays
+  again the wires beside the nets that it routes, clock nets among them.
+  The best, new nets on M2 and M3 only, gave 1.89 ps (E15); E13's ECO is
+  kept. The runs are in the run record "Fixed-range ECO of the partition",
+  section 6.
 - `signoff run --release` passes at `tiv_pipe`, `tiv_pipe_revb` and
   `tiv_pipe_eco1` on this build. The runs at `tiv` and `tiv_eco1` had
   passed 20 checks each, with none failing, when they were stopped
@@ -104,7 +111,7 @@ project's own checks (own).
 | Setup and hold, `tiv_pipe_eco1` | 0 ps | +6.0 ps (SS), +4.1 ps (FF) (E13) | |
 | Changed paths of the ECO, setup at SS | 0 ps | +59.7, +43.4 and +87.8 ps; base +97.6, +91.6 and +129.8 ps, flow's timing (E13) | |
 | Cells changed by the fixed-range ECO | metal only | 0 added, removed, resized or moved; 181 spares wired (109 gates, 27 inverter pairs, 18 buffers), 332 nets routed again (E13) | |
-| Clock latency of the partition's views, ECO against base | 0.8 ps (plan) | 2.36 ps (SS), 2.05 ps (TT), 1.69 ps (FF), own (E13): misses | |
+| Clock latency of the partition's views, ECO against base | 0.8 ps (plan) | 2.36 ps (SS), 2.05 ps (TT), 1.69 ps (FF), own (E13): misses; best attempt 1.89 ps (E15, not kept) | |
 | Setup and hold, `tiv` | 0 ps | +53.9 ps (SS), +3.1 ps (FF) (T22) | +30.1 ps, +4.3 ps |
 | Setup and hold, `tiv_eco1` | 0 ps | +53.9 ps (SS), +3.1 ps (FF) (T22, E13) | |
 | Flat setup and hold across the hierarchy | 0 ps | +24.0 ps (SS), +7.7 ps (FF); with the ECO's partition +15.1 ps and +7.4 ps, own (T22, E13) | +21.0 ps, +7.1 ps |

@@ -93,11 +93,16 @@ passes.
 
 ``signoff run --release`` ran on the same build, each with its own
 ``--out``, while the build's own reports stayed in place for the tops'
-levels check. ``tiv_pipe`` (28 checks), ``tiv_pipe_revb`` (28) and
-``tiv_pipe_eco1`` (29) give SIGNOFF PASS at the release bars. The runs at ``tiv`` and
-``tiv_eco1`` had passed 20 checks each, with none failing, when they were
-stopped unfinished (mutants and drc still running); ``tiv_revb`` and
-``tiv_revb_eco1`` were not run with ``--release``.
+levels check. All seven configurations give SIGNOFF PASS at the release
+bars: ``tiv_pipe`` (28 checks), ``tiv_pipe_revb`` (28), ``tiv_pipe_eco1``
+(29), ``tiv`` (29), ``tiv_eco1`` (29), ``tiv_revb`` (30) and
+``tiv_revb_eco1`` (30). The partitions' runs took about half an hour each;
+the tops' took 75 to 98 minutes each, three or four side by side at three
+or four jobs. Their worst setup at SS and hold at FF are those of the
+build's own runs (``tiv`` and ``tiv_eco1`` +53.9 ps and +3.1 ps,
+``tiv_revb`` +23.4 ps, ``tiv_revb_eco1`` +23.3 ps, and +3.1 ps of hold).
+An earlier pair of runs at ``tiv`` and ``tiv_eco1``, stopped unfinished
+after 20 passed checks, is not counted.
 
 The drc check samples windows. On the ECO's partition the default draw
 runs 42 of its 208 windows; seeds 2 and 3 ran 42 others each and found no

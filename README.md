@@ -23,7 +23,7 @@ checkout. Release 1.0 stays buildable from its own commit.
 | Release | Commit | What changed | Runs | Sign-off |
 |---|---|---|---|---|
 | 1.0 | d43193e | base and revision B | P15, T18, B1 | SIGNOFF PASS at `tiv_pipe`, `tiv`, `tiv_pipe_revb`, `tiv_revb`, and `--release` on each |
-| 1.1 (in work) | 7d7b3ee | spare cells and decap in both levels, minimum input budgets of the partition, the partition's own testbench, revision 1 of the fixed ranges as a metal ECO of the partition (`tiv_pipe_eco1`, `tiv_eco1`, `tiv_revb_eco1`) | P18, T22, B6, E13 | SIGNOFF PASS on all seven configurations; not released: see below |
+| 1.1 (in work) | 7d7b3ee | spare cells and decap in both levels, minimum input budgets of the partition, the partition's own testbench, revision 1 of the fixed ranges as a metal ECO of the partition (`tiv_pipe_eco1`, `tiv_eco1`, `tiv_revb_eco1`) | P18, T22, B6, E13 | SIGNOFF PASS on all seven configurations, and `--release` on each; not released: the ECO's own check of its views fails (see below) |
 
 ## Status
 
@@ -40,6 +40,12 @@ with four to six jobs a run), and these are its verdicts.
 | `tiv_eco1` | SIGNOFF PASS (28 checks) |
 | `tiv_revb` | SIGNOFF PASS (29 checks, frozen among them) |
 | `tiv_revb_eco1` | SIGNOFF PASS (29 checks, frozen among them) |
+
+`signoff run --release`, each with its own `--out`, then ran on the same
+build and gives SIGNOFF PASS at all seven: `tiv_pipe` and `tiv_pipe_revb`
+28 checks, `tiv_pipe_eco1`, `tiv` and `tiv_eco1` 29, `tiv_revb` and
+`tiv_revb_eco1` 30. Their verdict lines are in
+`runs/release-1-1-signoff.txt`.
 
 The ECO holds: sign-off's frozen check passes with the placement, the base
 layers, the clock tree, the ports, the pins and the outline kept (0 cells
@@ -71,11 +77,6 @@ Open items are listed below.
   The best, new nets on M2 and M3 only, gave 1.89 ps (E15); E13's ECO is
   kept. The runs are in the run record "Fixed-range ECO of the partition",
   section 6.
-- `signoff run --release` passes at `tiv_pipe`, `tiv_pipe_revb` and
-  `tiv_pipe_eco1` on this build. The runs at `tiv` and `tiv_eco1` had
-  passed 20 checks each, with none failing, when they were stopped
-  unfinished at the end of the session; `tiv_revb` and `tiv_revb_eco1`
-  were not run with `--release`.
 - The drc check samples windows. On this build, seeds 2 and 3 on the
   ECO's partition each ran 42 more of its 208 windows, and on the top 205
   more of its 1,024, and none found a violation.

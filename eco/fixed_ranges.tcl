@@ -541,6 +541,42 @@ proc net_pins {} {
 }
 set before [net_pins]
 
+# The clock tree's wires are fixed while the ECO routes, so that neither
+# the global route's pass round congestion nor the detailed route's repair
+# takes them up (runs E14 to E20 lost the latency bound that way), and get
+# back their own wire type once the routes end.
+set fixed_clocks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    lappend fixed_clocks [list $net [$net getWireType]]
+    $net setWireType FIXED
+  }
+}
+puts "eco1: [llength $fixed_clocks] clock nets fixed for the routes"
+
+# The clock tree's wires as the base has them, for the blocks of the
+# detailed route below: {net layer via x1 y1 x2 y2} for each shape
+set base_clock_shapes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  set itr [odb::dbWireShapeItr]
+  $itr begin [$net getWire]
+  set shape [odb::dbShape]
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getBlockVia]
+      }
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        lappend base_clock_shapes [list [$net getName] [$layer getName] 1 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    } else {
+      lappend base_clock_shapes [list [$net getName] [[$shape getTechLayer] getName] 0 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+
 # The incremental window opens ahead of every edit, so that the router
 # records each net that the edits touch.
 global_route -start_incremental
@@ -826,11 +862,216 @@ set path [find_timing_paths -path_delay max -corner slow]
 puts [format "eco1: global route, worst setup at SS %8.1f ps to %s" [get_property $path slack] \
   [get_full_name [get_property $path endpoint]]]
 
+# ----------------------------------------------------------------------
+# Clock neighbours
+# ----------------------------------------------------------------------
+
+# The partition's views carry its clock tree's latency, to which the tops
+# were balanced, and the plan bounds its change (section 12.3). A wire
+# that the detailed route lays beside a clock wire adds coupling to the
+# tree: in run E12 new and moved nets lay on the tracks next to a stage-4
+# root for some 30 um, which gained 2.9 fF and moved the latency by
+# 2.36 ps at SS. For the detailed route, every free stretch of the tracks
+# within neighbour_tracks of a wire of the tree's upper nets (all but the
+# leaves) on M4 and M5 is blocked; wires that the base has there stay,
+# and the tracks beside each line end stay clear. The blocks are taken
+# out once the route ends, so that the database keeps the base's
+# blockages (run E21: latency within 0.22 ps).
+set neighbour_layers  {M4 M5}
+set neighbour_tracks  2
+set neighbour_end_um  0.1
+set neighbour_min_um  0.1
+
+proc track_grid {layer} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    return [$grid getGridPatternY 0]
+  }
+  return [$grid getGridPatternX 0]
+}
+
+# Occupied stretches of each track, as a dict of "layer track" to
+# {low high} pairs along the track; a shape takes every track whose wire
+# would come nearer to it than the layer's spacing.
+set occupied {}
+proc occupy {layer x1 y1 x2 y2} {
+  global occupied grids neighbour_end_um
+  set name [$layer getName]
+  lassign [dict get $grids $name] origin count step
+  set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set end [expr {int($neighbour_end_um * [[ord::get_db_block] getDefUnits])}]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [list $y1 $y2 $x1 $x2] across_low across_high along_low along_high
+  } else {
+    lassign [list $x1 $x2 $y1 $y2] across_low across_high along_low along_high
+  }
+  set first [expr {int(ceil(double($across_low - $reach - $origin) / $step))}]
+  set last  [expr {int(floor(double($across_high + $reach - $origin) / $step))}]
+  for {set track $first} {$track <= $last} {incr track} {
+    set centre [expr {$origin + $track * $step}]
+    if {$centre <= $across_low - $reach || $centre >= $across_high + $reach} continue
+    dict lappend occupied "$name $track" [list [expr {$along_low - $end}] [expr {$along_high + $end}]]
+  }
+  # A line end keeps the tracks beside it clear (the layers' end-of-line
+  # keep-out), so that no block stands beside the end of a wire.
+  foreach track [list [expr {$first - 1}] [expr {$last + 1}]] {
+    foreach tip [list $along_low $along_high] {
+      dict lappend occupied "$name $track" [list [expr {$tip - $end}] [expr {$tip + $end}]]
+    }
+  }
+}
+
+set grids {}
+foreach name $neighbour_layers {
+  dict set grids $name [track_grid [$tech findLayer $name]]
+}
+proc via_layers {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getBlockVia]
+  }
+  return [list [$via getBottomLayer] [$via getTopLayer]]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layers [expr {[$box isVia] ? [via_layers $box] : [list [$box getTechLayer]]}]
+        foreach layer $layers {
+          if {[$layer getName] in $neighbour_layers} {
+            occupy $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          }
+        }
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set itr [odb::dbWireShapeItr]
+  $itr begin $wire
+  set shape [odb::dbShape]
+  while {[$itr next $shape]} {
+    set layers [expr {[$shape isVia] ? [via_layers $shape] : [list [$shape getTechLayer]]}]
+    foreach layer $layers {
+      if {[$layer getName] in $neighbour_layers} {
+        occupy $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+  }
+}
+# The base's clock wires stay free for their nets, should the router
+# take them up.
+foreach item $base_clock_shapes {
+  lassign $item net_name name via x1 y1 x2 y2
+  if {$name in $neighbour_layers} {
+    occupy [$tech findLayer $name] $x1 $y1 $x2 $y2
+  }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Free stretches of the tracks beside each upper clock wire
+proc free_pieces {key low high} {
+  global occupied
+  set pieces [list [list $low $high]]
+  if {![dict exists $occupied $key]} {
+    return $pieces
+  }
+  foreach taken [dict get $occupied $key] {
+    lassign $taken taken_low taken_high
+    set next {}
+    foreach piece $pieces {
+      lassign $piece piece_low piece_high
+      if {$taken_high <= $piece_low || $taken_low >= $piece_high} {
+        lappend next $piece
+        continue
+      }
+      if {$taken_low > $piece_low} {
+        lappend next [list $piece_low $taken_low]
+      }
+      if {$taken_high < $piece_high} {
+        lappend next [list $taken_high $piece_high]
+      }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set neighbour_blocks {}
+set blocked 0
+foreach item $base_clock_shapes {
+  lassign $item net_name name via x1 y1 x2 y2
+  if {$via || [string match clknet_leaf_* $net_name] || $name ni $neighbour_layers} continue
+  set layer [$tech findLayer $name]
+  lassign [dict get $grids $name] origin count step
+  set half [expr {[$layer getWidth] / 2}]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    if {$x2 - $x1 < $y2 - $y1} continue
+    set centre [expr {($y1 + $y2) / 2}]
+    set low [expr {max([$die xMin], $x1 - $half)}]
+    set high [expr {min([$die xMax], $x2 + $half)}]
+  } else {
+    if {$y2 - $y1 < $x2 - $x1} continue
+    set centre [expr {($x1 + $x2) / 2}]
+    set low [expr {max([$die yMin], $y1 - $half)}]
+    set high [expr {min([$die yMax], $y2 + $half)}]
+  }
+  set track [expr {int(round(double($centre - $origin) / $step))}]
+  for {set offset -$neighbour_tracks} {$offset <= $neighbour_tracks} {incr offset} {
+    if {$offset == 0} continue
+    set beside [expr {$track + $offset}]
+    set across [expr {$origin + $beside * $step}]
+    foreach piece [free_pieces "$name $beside" $low $high] {
+      lassign $piece piece_low piece_high
+      if {$piece_high - $piece_low < $neighbour_min_um * $dbu} continue
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set rect [list $piece_low [expr {$across - $half}] $piece_high [expr {$across + $half}]]
+      } else {
+        set rect [list [expr {$across - $half}] $piece_low [expr {$across + $half}] $piece_high]
+      }
+      lassign $rect x1 y1 x2 y2
+      set inside 0
+      foreach box $macro_boxes {
+        lassign $box mx1 my1 mx2 my2
+        if {$x1 < $mx2 && $x2 > $mx1 && $y1 < $my2 && $y2 > $my1} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} continue
+      lappend neighbour_blocks [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+      # A stretch once blocked is taken, also for the next clock wire.
+      dict lappend occupied "$name $beside" [list $piece_low $piece_high]
+      incr blocked [expr {$piece_high - $piece_low}]
+    }
+  }
+}
+puts [format "eco1: clock neighbours, %d stretches blocked beside the upper clock wires, %.1f um" \
+  [llength $neighbour_blocks] [expr {double($blocked) / $dbu}]]
+set neighbour_figures [format "%d stretches, %.1f um" [llength $neighbour_blocks] [expr {double($blocked) / $dbu}]]
+
 detailed_route \
   -output_drc           $stage_dir/1_eco_drc.rpt \
   -bottom_routing_layer $bottom \
   -top_routing_layer    $top \
   -verbose              1
+
+foreach obstruction $neighbour_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
+
+foreach item $fixed_clocks {
+  lassign $item net type
+  $net setWireType $type
+}
 
 # The routed patch takes the place of the base's filled database, so
 # that the base's final and view stages run on it unchanged.
@@ -912,5 +1153,7 @@ puts $channel "  rerouted                [llength $touched]"
 puts $channel "  new                     [dict size $new_nets]"
 puts $channel "  longest new wire        $longest, [format %.1f [microns $longest_length]] um"
 puts $channel "  freed and tied off      none: the patch only adds terms"
+puts $channel "  clock wires fixed       [llength $fixed_clocks] nets"
+puts $channel "  blocked beside them     $neighbour_figures, within $neighbour_tracks tracks on [join $neighbour_layers { and }]"
 close $channel
 puts "eco1: [llength $patch_gates] gates on spares, longest new wire [format %.1f [microns $longest_length]] um"

@@ -160,12 +160,14 @@ timing (+59.7, +43.4 and +87.8 ps at SS) and equivalence to the changed
 RTL, and sign-off passes at ``tiv_pipe_eco1`` and at both tops with its
 views. The patch's reads of far header registers now go through pairs of
 spare inverters, which closes finding 20 (the earlier build, E6, missed
-one base path by 7.0 ps). Finding 24 is not closed: the clock pin's tree
-latency in the views moves by 2.36 ps against the bound of 0.8 ps, from
-coupling of the new nets onto a stage clock's root, and the ECO's own
-check fails on it. Seven further ways of keeping the ECO's wires off the
-tree (runs E14 to E20) failed, the best at 1.89 ps (E15); the runs and
-their cause are in the fixed-range ECO's run record, section 6.
+one base path by 7.0 ps). In that build the clock pin's tree latency in
+the views moved by 2.36 ps against the bound of 0.8 ps of finding 24,
+from coupling of new and moved nets onto a stage clock's root. Seven ways
+of keeping the ECO's wires off the tree failed (runs E14 to E20); fixing
+the tree's wires while the ECO routes, with the free tracks beside its
+upper wires blocked for the detailed route, holds it to 0.22 ps (run
+E21). The runs and their cause are in the fixed-range ECO's run record,
+section 6.
 
 3. Surviving mutants
 ====================

@@ -971,11 +971,16 @@ with its figures, and any net over the target left without one.
    $spare setDoNotTouch 0 ; $tie_pin disconnect ; $pin connect $net
    $d_pin disconnect ; $d_pin connect $patched_net
 
+   # Clock nets' wires fixed before the first route
+   $clock_net setWireType FIXED
+
    # Wires of every net whose pins changed
    odb::dbWire_destroy [$net getWire]
    global_route -end_incremental
    estimate_parasitics -global_routing ; slack of the changed ends
+   odb::dbObstruction_create ; free tracks beside the tree's upper wires
    detailed_route
+   odb::dbObstruction_destroy ; $clock_net setWireType ROUTED
 
    # Base stages on the result
    final stage: write the database, DEF and netlist, then extract
@@ -989,12 +994,17 @@ clock net must keep its pins, the clock pin's tree latency in each view
 must stay within 0.8 ps of the base's, and every other arc of the views is
 listed against the base's and timed again by the tops' sign-off.
 
-The release 1.1 ECO misses the latency bound: 2.36 ps at SS (run E13).
-Capacity cuts, new nets below the tree's layers, spacing rules, rounds of
-rerouting and blocks beside the tree's wires (runs E14 to E20) did not
-bring it within the bound, since the router takes up and lays again the
-wires beside the nets that it routes, the tree's among them. The bound is
-kept, and the item is open.
+The routers take up and lay again the wires beside the nets that they
+route, the tree's among them, and a wire laid beside a clock wire couples
+onto the tree (run E13: 2.9 fF on a stage-4 root, 2.36 ps of latency at
+SS). The ECO therefore marks every clock net's wire fixed while it routes,
+and gives each back its own wire type after; and for the detailed route
+it blocks every free stretch of the tracks within two tracks of the
+tree's upper wires (all but the leaves) on M4 and M5, keeping the tracks
+beside each line end clear, and takes the blocks out again once the route
+ends. Capacity cuts, new nets below the tree's layers, spacing rules and
+rounds of rerouting did not hold the bound (runs E14 to E20); the fixed
+wires with the blocks did (run E21: 0.22 ps at SS, no clock net rewired).
 
 12.4 Sign-off
 -------------

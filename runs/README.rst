@@ -90,6 +90,7 @@ is beside this file.
    E18      tiv_pipe  reroute rounds on M2 and M3, stopped    route    n/a         n/a     n/a       n/a    n/a     104 nets left
    E19      tiv_pipe  tracks beside clock wires blocked       GDS      n/a         n/a     n/a       n/a    n/a     latency 51.40 ps
    E20      tiv_pipe  E19, line ends kept clear               GDS      n/a         n/a     n/a       n/a    n/a     latency 36.00 ps
+   E21      tiv_pipe  E20, clock wires fixed while routing    GDS      +7.1        0       +7.8      n/a    0       latency 0.22 ps
    =======  ========  ======================================  =======  ==========  ======  ========  =====  ======  ========================
 
 2. Records
@@ -114,7 +115,7 @@ build of 52c0b91 (P16, T19, B2 and E6), with the verdict lines of each
 configuration in ``release-1-1-signoff.txt``, and
 ``eco-fixed-ranges.rst`` the runs of the fixed-range ECO (E1 to E5, on
 working builds of the new base before P16) that led to E6, E7 to E12
-after it, and E14 to E20 on the views' clock latency. ``flow-ir-margin.rst`` also records T20, and ``revision-b.rst``
+after it, and E14 to E21 on the views' clock latency. ``flow-ir-margin.rst`` also records T20, and ``revision-b.rst``
 B2 to B5.
 Runs P2, P3, T2 and T3 are described in their commit messages and below.
 

@@ -163,14 +163,14 @@ of coupling to three of the new nets (E8: ``eco1_read23``, ``eco1_read2``,
 new nets must cross the header region, where the stage clocks' roots run,
 to reach the cone clusters.
 
-6. The views' clock latency (E14 to E20)
+6. The views' clock latency (E14 to E21)
 ========================================
 
-Runs E14 to E20 tried to keep the ECO's wires off the clock tree, so that
+Runs E14 to E21 tried to keep the ECO's wires off the clock tree, so that
 the clock pin's tree latency in the views stays within the plan's 0.8 ps
 (section 12.3). Each ran the ECO of E13 on the release build's partition
 (P18), changed only as the table says, to the views or until it was
-stopped. None was kept: ``eco/fixed_ranges.tcl`` is E13's.
+stopped. E21 is kept.
 
 .. table:: Attempts on the views' clock latency
 
@@ -217,16 +217,29 @@ stopped. None was kept: ``eco/fixed_ranges.tcl`` is E13's.
                                                       failed           96.1 um); at 2 tracks it left
                                                                        19 violations and extraction
                                                                        refused the shorts
+   E21   E20 at 2 tracks, with every clock net's      0.22 ps (TT      router clean; no clock net
+         wire fixed while the ECO routes and given    0.19, FF 0.18)   rewired; changed paths +51.0,
+         back its own wire type after                                  +45.6, +85.6 ps at SS;
+                                                                       partition +7.1 ps setup (SS),
+                                                                       +7.8 ps hold (FF)
    ====  ===========================================  ===============  ================================
 
-The cause is the same in every run. The detailed route takes up the wires
-of nets beside the ones that it routes, clock nets among them, and lays
-them again where it finds room; the global route's pass round the
-congestion that the new nets leave does the same. Moved nets land beside
-clock wires as often as new ones (E15), rounds of rerouting move more nets
-than they settle (E17, E18), and blocks that keep the tracks beside the
-tree free make the router send a clock net that it took up round them
-(E19, E20). The tree's wires cannot be held fixed through the router. The
-best figure is E15's 1.89 ps, against E13's 2.36 ps; it still misses the
-bound, so E13 stands, and the views' bound stays open with its cause. Both
-tops pass sign-off with E13's views, with flat timing among their checks.
+The cause of the misses is the same in every run. The detailed route
+takes up the wires of nets beside the ones that it routes, clock nets
+among them, and lays them again where it finds room; the global route's
+pass round the congestion that the new nets leave does the same. Moved
+nets land beside clock wires as often as new ones (E15), rounds of
+rerouting move more nets than they settle (E17, E18), and blocks that keep
+the tracks beside the tree free make the router send a clock net that it
+took up round them (E19, E20).
+
+E21 takes the tree out of the routes' reach: every clock net's wire is
+marked fixed while the ECO routes, so that neither route takes it up, and
+the free stretches of the tracks within 2 tracks of the tree's upper wires
+on M4 and M5 are blocked for the detailed route, leaving the tracks beside
+each line end clear (9,482 stretches, 10,426 um). The router ends with no
+violation, no clock net is rewired, and the views' clock latency moves by
+0.22 ps at SS, 0.19 ps at TT and 0.18 ps at FF. The router moves more
+signal nets than before (2,632 rewired, pins unchanged), and the changed
+paths keep +51.0, +45.6 and +85.6 ps at SS. The release build of
+``eco/fixed_ranges.tcl`` with E21 is recorded in ``release-1-1.rst``.

@@ -91,6 +91,10 @@ is beside this file.
    E19      tiv_pipe  tracks beside clock wires blocked       GDS      n/a         n/a     n/a       n/a    n/a     latency 51.40 ps
    E20      tiv_pipe  E19, line ends kept clear               GDS      n/a         n/a     n/a       n/a    n/a     latency 36.00 ps
    E21      tiv_pipe  E20, clock wires fixed while routing    GDS      +7.1        0       +7.8      n/a    0       latency 0.22 ps
+   P19      tiv_pipe  release 1.1 build of 9c3c69d            GDS      +6.6        0       +7.8      9 e    0       29,940, as P18
+   T23      tiv       release 1.1 build of 9c3c69d            GDS      +48.9       0       +8.1      4 e    0       47,602, as T22
+   B7       tiv       release 1.1 build, revision B on T23    GDS      +27.6       0       +6.8      n/a    0       as B6
+   E22      tiv_pipe  release 1.1 build, ECO on P19           GDS      +7.1        0       +7.8      n/a    0       as E21, latency 0.22 ps
    =======  ========  ======================================  =======  ==========  ======  ========  =====  ======  ========================
 
 2. Records
@@ -110,7 +114,8 @@ run of each configuration on the release build (P15, T18 and B1, commit
 d43193e), ``signoff-release.txt`` the verdicts of ``signoff run --release``
 on the same build, and ``own-checks-release.rst`` the project's own checks
 on it. ``release-1-1.rst`` records the clean build of release 1.1 (runs
-P18, T22, B6 and E13, commit 7d7b3ee) and its sign-off, and the earlier
+P19, T23, B7 and E22, commit 9c3c69d) and its sign-off, the build of
+7d7b3ee (P18, T22, B6 and E13), and the earlier
 build of 52c0b91 (P16, T19, B2 and E6), with the verdict lines of each
 configuration in ``release-1-1-signoff.txt``, and
 ``eco-fixed-ranges.rst`` the runs of the fixed-range ECO (E1 to E5, on

@@ -8,16 +8,95 @@ Release 1.1 build
 ==========================
 
 One ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of
-commit 7d7b3ee, with an empty build folder, in 2 h 9 min. It built the
-partition (run P18, whose layout equals P16's byte for byte), the top
-(T22), revision B on the top (B6) and the fixed-range ECO on the
-partition (E13), and ran the sign-off of all seven configurations and the
-own checks of every level. Sections 6 to 9 keep the record of the earlier
-build of 52c0b91 (P16, T19, B2, E6), whose misses the commits between
-the two builds repaired.
+commit 9c3c69d, with an empty build folder, in 2 h 25 min. It built the
+partition (run P19, whose layout equals P16's and P18's byte for byte),
+the top (T23), revision B on the top (B7) and the fixed-range ECO on the
+partition (E22, whose figures equal run E21's), and ran the sign-off of all seven
+configurations and the own checks of every level. Sections 1 to 4 give
+that build. Sections 5 to 8 keep the record of the build of 7d7b3ee (P18,
+T22, B6, E13), whose ECO moved the views' clock latency by 2.36 ps, and
+sections 9 to 12 that of the earlier build of 52c0b91 (P16, T19, B2, E6).
 
 1. Sign-off
 ===========
+
+The verdict lines of each console are in ``release-1-1-signoff.txt``.
+The lock check is not applicable in the clean checkout, which has no lock
+beside it.
+
+.. table:: Sign-off of the release 1.1 build of 9c3c69d
+
+   ==================  ======================  =========================================
+   Configuration       Verdict                 Worst setup (SS) and hold (FF)
+   ==================  ======================  =========================================
+   ``tiv_pipe``        SIGNOFF PASS, 27        +6.2 ps, +3.9 ps
+   ``tiv_pipe_revb``   SIGNOFF PASS, 27        +6.2 ps, +3.9 ps
+   ``tiv_pipe_eco1``   SIGNOFF PASS, 28        +6.4 ps, +4.2 ps
+   ``tiv``             SIGNOFF PASS, 28        +53.9 ps, +3.1 ps
+   ``tiv_eco1``        SIGNOFF PASS, 28        +53.9 ps, +3.1 ps
+   ``tiv_revb``        SIGNOFF PASS, 29        +23.4 ps, +3.1 ps
+   ``tiv_revb_eco1``   SIGNOFF PASS, 29        +23.0 ps, +3.1 ps
+   ==================  ======================  =========================================
+
+The tops' static drop is 1.73% on VDD (1.74% with the ECO's partition),
+and the partition's 0.37%.
+
+2. Fixed-range ECO
+==================
+
+The patch and its spares are E13's: 109 gates, 27 register copies read
+through pairs of spare inverters, and 18 new nets buffered by the spare
+BUFx4 nearest their drivers; 181 of the partition's 1,188 spares used
+(48 each in c5 and c11) and 1,007 left. New in this build, every clock
+net's wire (668 nets) is fixed while the ECO routes, and 9,482 free
+stretches of the tracks within 2 tracks of the tree's upper wires on M4
+and M5 (10,426 um) are blocked for the detailed route and taken out after
+it (run E21). The router routed 332 nets and left no violation; 2,632
+nets were wired differently with their pins unchanged, and no clock net.
+The longest new wire is 182.5 um, to the loads of ``eco1_read20`` behind
+its buffer. The partition's LEF equals the base's, byte for byte.
+
+The views' clock latency moves by 0.22 ps at SS, 0.19 ps at TT and
+0.18 ps at FF, within the plan's 0.8 ps; ``make eco1`` passes.
+
+.. table:: Changed paths of the build of 9c3c69d, base before and ECO after (ps, the flow's timing)
+
+   ===============================  ===========  ===========  ==========  ==========
+   Endpoint                         Setup SS,    Setup SS,    Hold FF,    Hold FF,
+                                    base         ECO          base        ECO
+   ===============================  ===========  ===========  ==========  ==========
+   ``source_hits_r3[20]``           +97.6        +51.0        +94.1       +102.2
+   ``destination_hits_r3[20]``      +91.6        +45.6        +91.3       +100.0
+   ``data[16]``                     +129.8       +85.6        +129.4      +94.1
+   ===============================  ===========  ===========  ==========  ==========
+
+The flow gives the partition +7.1 ps of setup at SS and +7.8 ps of hold
+at FF after the ECO; sign-off gives +6.4 ps and +4.2 ps.
+
+3. Own checks
+=============
+
+Every own check passes: 12 at ``tiv``, 4 at ``tiv_pipe_eco1``, 8 at
+``tiv_eco1``, 9 at ``tiv_revb`` and 9 at ``tiv_revb_eco1``, 42 in all. The
+base's figures are those of the build of 7d7b3ee (section 7), whose
+layouts this build repeats; with the ECO's partition, flat timing gives
++17.4 ps of setup at SS and +7.7 ps of hold at FF (+15.1 ps and +7.4 ps
+with E13's). ``make eco1`` passes, with the views' clock latency within
+0.22 ps of the base's.
+
+4. Release bars
+===============
+
+``signoff run --release`` ran on this build, each with its own
+``--out``, at the three partition configurations: ``tiv_pipe`` (28
+checks), ``tiv_pipe_revb`` (28) and ``tiv_pipe_eco1`` (29) give SIGNOFF
+PASS at the release bars. The four tops were not run with ``--release``
+on this build; section 8 gives their release runs on the build of
+7d7b3ee, whose top and revision B this build repeats byte for byte, with
+E13's ECO. The drc seeds of section 8 were not drawn again.
+
+5. Build of 7d7b3ee: sign-off
+=============================
 
 The verdict lines of each console are in ``release-1-1-signoff.txt``.
 
@@ -39,10 +118,10 @@ The lock check is not applicable in the clean checkout, which has no lock
 beside it. The tops' static drop is 1.73% on VDD and 1.68% on VSS (1.74%
 and 1.69% with the ECO's partition), and the partition's 0.37%.
 ``make signoff`` itself ends with a failure, because ``make eco1`` fails
-its own check of the views (section 2).
+its own check of the views (section 6).
 
-2. Fixed-range ECO
-==================
+6. Build of 7d7b3ee: fixed-range ECO
+====================================
 
 The patch is E6's, 109 gates. The script read 27 register copies through
 pairs of spare inverters, where the patch's readers would have taken more
@@ -75,8 +154,8 @@ most of it to the far sides of the buffered ``eco1_read25`` to ``eco1_read27``. 
 668 clock nets were wired differently by the router, with their pins
 unchanged. Both tops pass sign-off with these views.
 
-3. Own checks
-=============
+7. Build of 7d7b3ee: own checks
+===============================
 
 Every own check passes at every level. At the base: flat timing +24.0 ps
 setup at SS and +7.7 ps hold at FF; with the ECO's partition +15.1 ps and
@@ -88,8 +167,8 @@ tracks over pipe 3 used and no lane wire below the band.
 The summaries list 42 own checks over the five levels, and every one
 passes.
 
-4. Release bars and drc seeds
-=============================
+8. Build of 7d7b3ee: release bars and drc seeds
+===============================================
 
 ``signoff run --release`` ran on the same build, each with its own
 ``--out``, while the build's own reports stayed in place for the tops'
@@ -111,14 +190,14 @@ too, which the check does not judge). On the top (``tiv``) the default
 draw runs 205 of its 1,024 windows; seeds 2 and 3 ran 205 others each and
 found no violation (91,542 and 91,617 such markers).
 
+9. Build of 52c0b91: sign-off
+=============================
+
 One ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of
 commit 52c0b91, with an empty build folder. It built the partition (run
 P16), the top (T19), revision B on the top (B2) and the fixed-range ECO
 on the partition (E6), and ran the sign-off of all seven configurations
-and the own checks of every level. Release 1.1 is not signed off.
-
-6. Earlier build: sign-off
-==========================
+and the own checks of every level.
 
 The verdict of each configuration is given below; the consoles' verdict
 lines are in ``release-1-1-signoff.txt``.
@@ -141,8 +220,8 @@ The lock check is not applicable in the clean checkout, which has no lock
 beside it; ``signoff lock`` passes in the working tree. ``--release`` was
 not run on this build.
 
-7. Earlier build: fixed-range ECO
-=================================
+10. Build of 52c0b91: fixed-range ECO
+=====================================
 
 The patch has 109 gates, all on spares of the base: 32 INVx1, 24 AND4x1,
 17 NAND2x1, 9 NOR2x1, 6 each of OAI22x1, NAND3x1 and NOR3x1, 5 OR4x1 and 4
@@ -176,8 +255,8 @@ pin's tree latency in the three views moved by at most 0.77 ps, and 6 of
 the 668 clock nets were wired differently by the router, with their pins
 unchanged.
 
-8. Earlier build: top IR drop
-=============================
+11. Build of 52c0b91: top IR drop
+=================================
 
 The partition's own testbench drives a header every cycle through most of
 its workload run, where the top's bench, which served the partition in
@@ -189,8 +268,8 @@ from 1.52% to 2.18%. The drop inside a partition is 0.38%, so the block's
 total of 2.56% is within the specification's 3%, but the top's 2% share is
 not met.
 
-9. Earlier build: other figures
-===============================
+12. Build of 52c0b91: other figures
+===================================
 
 The own checks pass at the base: scan shift, flat timing (+24.0 ps setup
 at SS, +7.8 ps hold at FF), clock insertion and skew (481.4 ps and 49.8 ps

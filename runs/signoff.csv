@@ -28,7 +28,7 @@ tiv_eco1,exceptions,10
 tiv_eco1,hold_slack_ns,0.003107
 tiv_eco1,max_delays_ns,0.888
 tiv_eco1,period_ns,0.888
-tiv_eco1,power_mw,187.789
+tiv_eco1,power_mw,187.829
 tiv_eco1,setup_slack_ns,0.053939
 tiv_eco1,synth_cells,30140
 tiv_eco1,timed_endpoints,42724
@@ -52,13 +52,13 @@ tiv_pipe_eco1,core_area_um2,17963.5
 tiv_pipe_eco1,die_area_um2,18550.4
 tiv_pipe_eco1,excepted_endpoints,0
 tiv_pipe_eco1,exceptions,2
-tiv_pipe_eco1,hold_slack_ns,0.004119
+tiv_pipe_eco1,hold_slack_ns,0.00417
 tiv_pipe_eco1,period_ns,0.888
-tiv_pipe_eco1,power_mw,40.5502
-tiv_pipe_eco1,setup_slack_ns,0.00603
+tiv_pipe_eco1,power_mw,40.5601
+tiv_pipe_eco1,setup_slack_ns,0.006405
 tiv_pipe_eco1,synth_cells,21691
 tiv_pipe_eco1,timed_endpoints,26464
-tiv_pipe_eco1,wire_length_um,337487
+tiv_pipe_eco1,wire_length_um,337820
 tiv_pipe_revb,bench_latency_cycles,9
 tiv_pipe_revb,cell_area_um2,4447.7
 tiv_pipe_revb,core_area_um2,17963.5
@@ -101,8 +101,8 @@ tiv_revb_eco1,exceptions,10
 tiv_revb_eco1,hold_slack_ns,0.003107
 tiv_revb_eco1,max_delays_ns,0.888
 tiv_revb_eco1,period_ns,0.888
-tiv_revb_eco1,power_mw,187.89
-tiv_revb_eco1,setup_slack_ns,0.023335
+tiv_revb_eco1,power_mw,187.93
+tiv_revb_eco1,setup_slack_ns,0.023043
 tiv_revb_eco1,synth_cells,30140
 tiv_revb_eco1,timed_endpoints,42724
 tiv_revb_eco1,wire_length_um,925649

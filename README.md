@@ -23,13 +23,15 @@ checkout. Release 1.0 stays buildable from its own commit.
 | Release | Commit | What changed | Runs | Sign-off |
 |---|---|---|---|---|
 | 1.0 | d43193e | base and revision B | P15, T18, B1 | SIGNOFF PASS at `tiv_pipe`, `tiv`, `tiv_pipe_revb`, `tiv_revb`, and `--release` on each |
-| 1.1 (in work) | 7d7b3ee | spare cells and decap in both levels, minimum input budgets of the partition, the partition's own testbench, revision 1 of the fixed ranges as a metal ECO of the partition (`tiv_pipe_eco1`, `tiv_eco1`, `tiv_revb_eco1`) | P18, T22, B6, E13 | SIGNOFF PASS on all seven configurations, and `--release` on each; not released: the ECO's own check of its views fails (see below) |
+| 1.1 (in work) | 9c3c69d | spare cells and decap in both levels, minimum input budgets of the partition, the partition's own testbench, revision 1 of the fixed ranges as a metal ECO of the partition (`tiv_pipe_eco1`, `tiv_eco1`, `tiv_revb_eco1`) | P19, T23, B7, E22 | SIGNOFF PASS on all seven configurations with every own check, and `--release` on the three partitions; the tops' `--release` ran on the build of 7d7b3ee |
 
 ## Status
 
 Release 1.1 is not released yet. One `make signoff SIGNOFF_FLAGS=--record`
-ran from a clean checkout of 7d7b3ee (runs P18, T22, B6 and E13, 2 h 9 min
-with four to six jobs a run), and these are its verdicts.
+ran from a clean checkout of 9c3c69d (runs P19, T23, B7 and E22, 2 h 25 min
+with four to six jobs a run); P19, T23 and B7 are byte for byte the
+layouts of P18, T22 and B6 in the build of 7d7b3ee, and E22 is the ECO of
+run E21. These are its verdicts.
 
 | Configuration | Verdict |
 |---|---|
@@ -41,45 +43,47 @@ with four to six jobs a run), and these are its verdicts.
 | `tiv_revb` | SIGNOFF PASS (29 checks, frozen among them) |
 | `tiv_revb_eco1` | SIGNOFF PASS (29 checks, frozen among them) |
 
-`signoff run --release`, each with its own `--out`, then ran on the same
-build and gives SIGNOFF PASS at all seven: `tiv_pipe` and `tiv_pipe_revb`
-28 checks, `tiv_pipe_eco1`, `tiv` and `tiv_eco1` 29, `tiv_revb` and
-`tiv_revb_eco1` 30. Their verdict lines are in
-`runs/release-1-1-signoff.txt`.
+Every own check passes on the five levels (42 in all), and `make eco1`
+passes, so `make signoff` ends without error.
+
+`signoff run --release`, each with its own `--out`, then ran on this
+build at the three partition configurations: `tiv_pipe` (28 checks), `tiv_pipe_revb` (28) and `tiv_pipe_eco1` (29)
+give SIGNOFF PASS at the release bars. The four tops
+were not run with `--release` on this build. On the build of 7d7b3ee,
+whose base levels this build repeats byte for byte and whose ECO differs
+only in its wires, `--release` passed at all seven configurations
+(`tiv_pipe` and `tiv_pipe_revb` 28 checks, `tiv_pipe_eco1`, `tiv` and
+`tiv_eco1` 29, `tiv_revb` and `tiv_revb_eco1` 30). The verdict lines are
+in `runs/release-1-1-signoff.txt`.
 
 The ECO holds: sign-off's frozen check passes with the placement, the base
 layers, the clock tree, the ports, the pins and the outline kept (0 cells
 added, removed, resized or moved; 181 spares wired, 332 nets routed again),
-equivalence proves the ECO's layout equal to the changed RTL's netlist, and
-its changed paths keep +59.7, +43.4 and +87.8 ps of setup at SS (E13).
+equivalence proves the ECO's layout equal to the changed RTL's netlist,
+its changed paths keep +51.0, +45.6 and +85.6 ps of setup at SS, and the
+views' clock latency moves by 0.22 ps against the plan's 0.8 ps (E22).
+The ECO fixes every clock net's wire while it routes and blocks the free
+tracks beside the tree's upper wires for the detailed route; the build of
+7d7b3ee, without them, moved the latency by 2.36 ps (E13), and seven
+other ways of keeping the wires off the tree failed (E14 to E20, in the
+run record "Fixed-range ECO of the partition", section 6).
 
+Closed since the build of 7d7b3ee: the ECO's own check of its views.
 Closed since the earlier build of 52c0b91 (P16, T19, B2, E6): the ECO's
-miss on a base path (-7.0 ps) and its slew (0.355 ns), now +6.0 ps of
-setup and no slew over the limit at `tiv_pipe_eco1` (E13); the tops'
-static drop of 2.18%, now 1.73% (T22); revision B's track check, now with
-no lane wire below the band (B6); the tops' ECO configurations, which
-inherited those misses.
+miss on a base path (-7.0 ps) and its slew (0.355 ns), now +6.4 ps of
+setup and no slew over the limit at `tiv_pipe_eco1` (E22); the tops'
+static drop of 2.18%, now 1.73% (T22, T23); revision B's track check, now
+with no lane wire below the band (B6, B7); the tops' ECO configurations,
+which inherited those misses.
+
 
 Open items are listed below.
 
-- The ECO's own check of its views fails: the partition clock pin's tree
-  latency moves by 2.36 ps at SS against the plan's bound of 0.8 ps
-  (E13). The new nets cross the header region on their way to the cone
-  clusters, and the stage-4 clock root `clknet_0__06512_` gains 2.9 fF of
-  coupling to them. `make eco1` therefore fails, and so does `make
-  signoff` at its end, although every sign-off run passes; the tops'
-  sign-off with the ECO's views (`tiv_eco1`, `tiv_revb_eco1`) times the
-  effect. It is the one row of `signoff/pending`. Seven further attempts
-  to keep the ECO's wires off the tree (E14 to E20: capacity cuts, new
-  nets below the tree's layers, spacing rules, rounds of rerouting, and
-  blocks beside the tree's wires) failed: the router takes up and lays
-  again the wires beside the nets that it routes, clock nets among them.
-  The best, new nets on M2 and M3 only, gave 1.89 ps (E15); E13's ECO is
-  kept. The runs are in the run record "Fixed-range ECO of the partition",
-  section 6.
-- The drc check samples windows. On this build, seeds 2 and 3 on the
-  ECO's partition each ran 42 more of its 208 windows, and on the top 205
-  more of its 1,024, and none found a violation.
+- The drc check samples windows. On the build of 7d7b3ee, seeds 2 and 3
+  on the ECO's partition each ran 42 more of its 208 windows, and on the
+  top 205 more of its 1,024, and none found a violation. They were not
+  run again on the build of 9c3c69d, whose top equals that build's byte
+  for byte and whose ECO differs only in its wires.
 - Two mutants of the partition (107, 109) survive its own bench as they
   survived the top's, and three survive at the top. Each is argued in the
   design review. The mutants check passes with them (30/30 and 18/20 in
@@ -97,31 +101,33 @@ Open items are listed below.
 ## Results
 
 Each figure names its run and the commit that builds it (release 1.1:
-7d7b3ee, runs P18, T22, B6 and E13; release 1.0: d43193e, runs P15, T18
-and B1). P18's layout is byte for byte that of P16 in the earlier build of
-52c0b91. Figures after routing are sign-off's unless marked as the
+9c3c69d, runs P19, T23, B7 and E22, and 7d7b3ee, runs P18, T22, B6 and
+E13; release 1.0: d43193e, runs P15, T18 and B1). P19's layout is byte for
+byte that of P18 and of P16 in the earlier build of 52c0b91, and T23's and
+B7's those of T22 and B6, so the base's figures of P18, T22 and B6 hold
+for 9c3c69d. Figures after routing are sign-off's unless marked as the
 project's own checks (own).
 
 | Target | Limit | Release 1.1 | Release 1.0 |
 |---|---|---|---|
 | Block cells as placed (taps and fill aside) | about 118,000 (specification); about 145,000 (corrected plan) | 151,938: 4 x 26,554 and 45,722, of which 4 x 1,188 and 2,234 spares (P18, T22) | 144,749 |
 | Cells routed | none set | 29,940 partition, 47,602 top (P18, T22) | 27,034 and 45,305 |
-| Spare cells | the change and one more of its size | 1,188 a partition in 12 cone and 29 join clusters, 2,234 at the top in 23 and 52 (P18, T22); the ECO used 181 of the partition's, 1,007 left (E13) | none |
+| Spare cells | the change and one more of its size | 1,188 a partition in 12 cone and 29 join clusters, 2,234 at the top in 23 and 52 (P18, T22); the ECO used 181 of the partition's, 1,007 left (E22) | none |
 | Decap | none set | 108 pF a partition, 200 pF in the top's rows, 633 pF in the block (TT, P16, T19; not measured again) | none |
 | Setup and hold, `tiv_pipe` | 0 ps | +6.2 ps (SS), +3.9 ps (FF) (P18) | +4.1 ps, +0.7 ps |
-| Setup and hold, `tiv_pipe_eco1` | 0 ps | +6.0 ps (SS), +4.1 ps (FF) (E13) | |
-| Changed paths of the ECO, setup at SS | 0 ps | +59.7, +43.4 and +87.8 ps; base +97.6, +91.6 and +129.8 ps, flow's timing (E13) | |
-| Cells changed by the fixed-range ECO | metal only | 0 added, removed, resized or moved; 181 spares wired (109 gates, 27 inverter pairs, 18 buffers), 332 nets routed again (E13) | |
-| Clock latency of the partition's views, ECO against base | 0.8 ps (plan) | 2.36 ps (SS), 2.05 ps (TT), 1.69 ps (FF), own (E13): misses; best attempt 1.89 ps (E15, not kept) | |
+| Setup and hold, `tiv_pipe_eco1` | 0 ps | +6.4 ps (SS), +4.2 ps (FF) (E22) | |
+| Changed paths of the ECO, setup at SS | 0 ps | +51.0, +45.6 and +85.6 ps; base +97.6, +91.6 and +129.8 ps, flow's timing (E22) | |
+| Cells changed by the fixed-range ECO | metal only | 0 added, removed, resized or moved; 181 spares wired (109 gates, 27 inverter pairs, 18 buffers), 332 nets routed again, no clock net rewired (E22) | |
+| Clock latency of the partition's views, ECO against base | 0.8 ps (plan) | 0.22 ps (SS), 0.19 ps (TT), 0.18 ps (FF), own (E22); 2.36 ps in E13 | |
 | Setup and hold, `tiv` | 0 ps | +53.9 ps (SS), +3.1 ps (FF) (T22) | +30.1 ps, +4.3 ps |
-| Setup and hold, `tiv_eco1` | 0 ps | +53.9 ps (SS), +3.1 ps (FF) (T22, E13) | |
-| Flat setup and hold across the hierarchy | 0 ps | +24.0 ps (SS), +7.7 ps (FF); with the ECO's partition +15.1 ps and +7.4 ps, own (T22, E13) | +21.0 ps, +7.1 ps |
+| Setup and hold, `tiv_eco1` | 0 ps | +53.9 ps (SS), +3.1 ps (FF) (T23, E22) | |
+| Flat setup and hold across the hierarchy | 0 ps | +24.0 ps (SS), +7.7 ps (FF); with the ECO's partition +17.4 ps and +7.7 ps, own (T23, E22) | +21.0 ps, +7.1 ps |
 | Partition minimum input budgets against the top's earliest arrival at FF | margin of 0 | least margin 9.0 ps (`hdr_*`), 19.1 ps (`mnt_*`), own (T22) | not checked |
 | Clock insertion and skew inside a partition | 250 ps and 40 ps | 205.4 ps and 29.6 ps (SS), own (T22) | 220.0 ps and 25.2 ps |
 | Clock insertion and skew, flat from `clk` | 595 ps and 100 ps | 469.3 ps and 44.1 ps (SS), own (T22) | 475.5 ps and 38.1 ps |
 | Partition utilization | 53% (window 53.0% to 55.2% at placement) | 54.6% placed, own (P18) | 53.9% |
 | Static IR drop, `tiv_pipe` | at most 1% | 0.37% (P18) | 0.30% |
-| Static IR drop, `tiv` | at most 2% | 1.73% VDD, 1.68% VSS (T22); 1.74% and 1.69% with the ECO's partition | 1.52%, 1.47% |
+| Static IR drop, `tiv` | at most 2% | 1.73% VDD, 1.68% VSS (T22, T23); 1.74% VDD with the ECO's partition (E22) | 1.52%, 1.47% |
 | Power at the workload (TT) | none set | 40.4 mW partition on its own bench, 187.1 mW top with the four copies at that figure (P18, T22) | 28.2 mW on the top's bench, 138.1 mW |
 | Line and branch coverage | 90% | 100% and 100% (partition, own bench), 99.7% and 99.4% (top) | 99.7% and 99.4% (top), 100% and 100% (partition) |
 | Mutants caught | 85% and 70% | 30/30 and 18/20 (partition, own bench), 29/30 and 18/20 (top) | 29/30 and 18/20 (top), 30/30 and 18/20 (partition) |

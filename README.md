@@ -79,6 +79,11 @@ which inherited those misses.
 
 Open items are listed below.
 
+- `signoff run --release` has not run at the four tops (`tiv`,
+  `tiv_eco1`, `tiv_revb`, `tiv_revb_eco1`) of the build of 9c3c69d; it
+  passed at its three partitions, and at all seven configurations of the
+  build of 7d7b3ee, whose tops this build repeats byte for byte. Release
+  1.1 is not released until it runs here.
 - The drc check samples windows. On the build of 7d7b3ee, seeds 2 and 3
   on the ECO's partition each ran 42 more of its 208 windows, and on the
   top 205 more of its 1,024, and none found a violation. They were not

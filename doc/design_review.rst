@@ -167,7 +167,10 @@ of keeping the ECO's wires off the tree failed (runs E14 to E20); fixing
 the tree's wires while the ECO routes, with the free tracks beside its
 upper wires blocked for the detailed route, holds it to 0.22 ps (run
 E21). The runs and their cause are in the fixed-range ECO's run record,
-section 6.
+section 6. The clean build of release 1.1 at commit 9c3c69d (runs P19,
+T23, B7 and E22, E22 repeating E21) passes sign-off at all seven
+configurations, with ``--release`` on each (run record "Release 1.1
+build", sections 1 to 4).
 
 3. Surviving mutants
 ====================

@@ -114,7 +114,8 @@ run of each configuration on the release build (P15, T18 and B1, commit
 d43193e), ``signoff-release.txt`` the verdicts of ``signoff run --release``
 on the same build, and ``own-checks-release.rst`` the project's own checks
 on it. ``release-1-1.rst`` records the clean build of release 1.1 (runs
-P19, T23, B7 and E22, commit 9c3c69d) and its sign-off, the build of
+P19, T23, B7 and E22, commit 9c3c69d), its sign-off, its release bars
+at all seven configurations and its further drc seeds, the build of
 7d7b3ee (P18, T22, B6 and E13), and the earlier
 build of 52c0b91 (P16, T19, B2 and E6), with the verdict lines of each
 configuration in ``release-1-1-signoff.txt``, and

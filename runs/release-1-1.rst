@@ -88,12 +88,36 @@ with E13's). ``make eco1`` passes, with the views' clock latency within
 ===============
 
 ``signoff run --release`` ran on this build, each with its own
-``--out``, at the three partition configurations: ``tiv_pipe`` (28
-checks), ``tiv_pipe_revb`` (28) and ``tiv_pipe_eco1`` (29) give SIGNOFF
-PASS at the release bars. The four tops were not run with ``--release``
-on this build; section 8 gives their release runs on the build of
-7d7b3ee, whose top and revision B this build repeats byte for byte, with
-E13's ECO. The drc seeds of section 8 were not drawn again.
+``--out``, while the build's own reports stayed in place for the tops'
+levels check. All seven configurations give SIGNOFF PASS at the release
+bars: ``tiv_pipe`` (28 checks), ``tiv_pipe_revb`` (28), ``tiv_pipe_eco1``
+(29), ``tiv`` (29), ``tiv_eco1`` (29), ``tiv_revb`` (30) and
+``tiv_revb_eco1`` (30). The partitions' runs took about half an hour
+each. The four tops ran side by side at three jobs each and took 102 to
+104 minutes each; their worst setup at SS and hold at FF are those of
+the build's own runs (``tiv`` +53.9 ps, ``tiv_revb`` +23.4 ps,
+``tiv_revb_eco1`` +23.0 ps, and +3.1 ps of hold). In that batch the run
+of ``tiv_eco1`` lost its routing check: the kernel's out-of-memory killer
+stopped one of the check's router processes (exit -9), with the four
+tops' checks holding about 35 GB of the machine's 47 GB. That run is not
+counted. ``tiv_eco1`` ran again with four jobs and the machine to itself,
+apart from the drc seeds below, and gave SIGNOFF PASS in 80 minutes (29 checks, +53.9 ps of setup at SS
+and +3.1 ps of hold at FF).
+
+The drc check samples windows. On the ECO's partition each draw runs 42
+of its 208 windows: seeds 2 and 3 found no violation (14,772 and 15,089
+markers in rules that stock blocks break too, which the check does not
+judge). On the top (``tiv``) each draw runs 205 of its 1,024 windows:
+seeds 2 and 3 found no violation (91,542 and 91,617 such markers). The
+draws overlap. Read from the window files that the check writes
+(``scripts/drc_windows.py 13 16`` on the partition's three drc folders,
+``64 16`` on the top's), the default draw and seeds 2 and 3 together
+covered 94 of the partition's 208 windows (the seeds had 14 and 8 windows
+in common with the default draw and 12 with each other) and 345 of the
+top's 1,024 (123, 114 and 119 in common). The rest of each die has not been
+through the deck. The script stops with exit 1 on a grid that leaves a
+window without a vote (12 x 16 on the partition) and on a folder without
+window files.
 
 5. Build of 7d7b3ee: sign-off
 =============================

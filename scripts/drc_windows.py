@@ -80,7 +80,7 @@ def main(argv):
     names = list(draws)
     for i, a in enumerate(names):
         for b in names[i + 1:]:
-            print("%-12s %-12s %5d shared" % (a, b, len(draws[a] & draws[b])))
+            print("%-12s %-12s %5d in common" % (a, b, len(draws[a] & draws[b])))
     print("%-12s %5d of %d windows" % ("together", len(union), nx * ny))
     return 0
 

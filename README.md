@@ -23,11 +23,11 @@ checkout. Release 1.0 stays buildable from its own commit.
 | Release | Commit | What changed | Runs | Sign-off |
 |---|---|---|---|---|
 | 1.0 | d43193e | base and revision B | P15, T18, B1 | SIGNOFF PASS at `tiv_pipe`, `tiv`, `tiv_pipe_revb`, `tiv_revb`, and `--release` on each |
-| 1.1 (in work) | 9c3c69d | spare cells and decap in both levels, minimum input budgets of the partition, the partition's own testbench, revision 1 of the fixed ranges as a metal ECO of the partition (`tiv_pipe_eco1`, `tiv_eco1`, `tiv_revb_eco1`) | P19, T23, B7, E22 | SIGNOFF PASS on all seven configurations with every own check, and `--release` on the three partitions; the tops' `--release` ran on the build of 7d7b3ee |
+| 1.1 | 9c3c69d | spare cells and decap in both levels, minimum input budgets of the partition, the partition's own testbench, revision 1 of the fixed ranges as a metal ECO of the partition (`tiv_pipe_eco1`, `tiv_eco1`, `tiv_revb_eco1`) | P19, T23, B7, E22 | SIGNOFF PASS on all seven configurations with every own check, and `--release` on each |
 
 ## Status
 
-Release 1.1 is not released yet. One `make signoff SIGNOFF_FLAGS=--record`
+Release 1.1 is built from 9c3c69d. One `make signoff SIGNOFF_FLAGS=--record`
 ran from a clean checkout of 9c3c69d (runs P19, T23, B7 and E22, 2 h 25 min
 with four to six jobs a run); P19, T23 and B7 are byte for byte the
 layouts of P18, T22 and B6 in the build of 7d7b3ee, and E22 is the ECO of
@@ -47,14 +47,14 @@ Every own check passes on the five levels (42 in all), and `make eco1`
 passes, so `make signoff` ends without error.
 
 `signoff run --release`, each with its own `--out`, then ran on this
-build at the three partition configurations: `tiv_pipe` (28 checks), `tiv_pipe_revb` (28) and `tiv_pipe_eco1` (29)
-give SIGNOFF PASS at the release bars. The four tops
-were not run with `--release` on this build. On the build of 7d7b3ee,
-whose base levels this build repeats byte for byte and whose ECO differs
-only in its wires, `--release` passed at all seven configurations
-(`tiv_pipe` and `tiv_pipe_revb` 28 checks, `tiv_pipe_eco1`, `tiv` and
-`tiv_eco1` 29, `tiv_revb` and `tiv_revb_eco1` 30). The verdict lines are
-in `runs/release-1-1-signoff.txt`.
+build at all seven configurations, and each gives SIGNOFF PASS at the
+release bars: `tiv_pipe` and `tiv_pipe_revb` (28 checks), `tiv_pipe_eco1`,
+`tiv` and `tiv_eco1` (29), `tiv_revb` and `tiv_revb_eco1` (30). The four
+tops ran side by side at three jobs each, about 1 h 45 min each; there,
+the first run of `tiv_eco1` lost its routing check when the kernel's
+out-of-memory killer stopped one of the check's router processes, and
+that run is not counted: `tiv_eco1` ran again beside the drc seeds
+only, and passed. The verdict lines are in `runs/release-1-1-signoff.txt`.
 
 The ECO holds: sign-off's frozen check passes with the placement, the base
 layers, the clock tree, the ports, the pins and the outline kept (0 cells
@@ -79,16 +79,13 @@ which inherited those misses.
 
 Open items are listed below.
 
-- `signoff run --release` has not run at the four tops (`tiv`,
-  `tiv_eco1`, `tiv_revb`, `tiv_revb_eco1`) of the build of 9c3c69d; it
-  passed at its three partitions, and at all seven configurations of the
-  build of 7d7b3ee, whose tops this build repeats byte for byte. Release
-  1.1 is not released until it runs here.
-- The drc check samples windows. On the build of 7d7b3ee, seeds 2 and 3
-  on the ECO's partition each ran 42 more of its 208 windows, and on the
-  top 205 more of its 1,024, and none found a violation. They were not
-  run again on the build of 9c3c69d, whose top equals that build's byte
-  for byte and whose ECO differs only in its wires.
+- The drc check samples windows, so no run covers the whole die. On the
+  build of 9c3c69d, seeds 2 and 3 on the ECO's partition each ran 42 of
+  its 208 windows, and on the top (`tiv`) 205 of its 1,024; none found
+  a violation. The draws overlap: with the default draw, the three
+  together covered 94 of the partition's 208 windows and 345 of the
+  top's 1,024 (`scripts/drc_windows.py`); the rest of each die has not
+  been through the deck.
 - Two mutants of the partition (107, 109) survive its own bench as they
   survived the top's, and three survive at the top. Each is argued in the
   design review. The mutants check passes with them (30/30 and 18/20 in

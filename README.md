@@ -68,7 +68,10 @@ tracks beside the tree's upper wires for the detailed route; the build of
 other ways of keeping the wires off the tree failed (E14 to E20, in the
 run record "Fixed-range ECO of the partition", section 6).
 
-Closed since the build of 7d7b3ee: the ECO's own check of its views.
+Closed since the build of 7d7b3ee: the ECO's own check of its views
+(E21, E22), and the release bars of the build of 9c3c69d, now run at all
+seven configurations with drc seeds 2 and 3 at `tiv_pipe_eco1` and `tiv`
+(P19, T23, B7, E22; run record "Release 1.1 build", section 4).
 Closed since the earlier build of 52c0b91 (P16, T19, B2, E6): the ECO's
 miss on a base path (-7.0 ps) and its slew (0.355 ns), now +6.4 ps of
 setup and no slew over the limit at `tiv_pipe_eco1` (E22); the tops'

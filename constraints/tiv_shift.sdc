@@ -27,8 +27,17 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Mode
 # ----------------------------------------------------------------------
 
-# Shift holds the scan enable, so every scan flop loads its neighbour.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds every scan flop's enable at 1, so each loads its neighbour.
+# The value is set on the flops' pins, not on the port, because a clock
+# gate whose test enable is held at 1 has its falling arc's condition
+# true, and a timer that then drops the gate's unconditional rising arc
+# leaves the registers behind the gate without a rising clock. The gates'
+# test enable stays free and is timed from the port. A netlist from
+# before the scan swap has no scan flops and gets no case.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # ----------------------------------------------------------------------
 # Loads and drivers

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: own-checks own-checks-fails scan-check scan-check-fails flat-timing flat-timing-fails \
+        clock-edge-check clock-edge-check-fails \
         clock-check clock-check-fails vt-check vt-check-fails layout-check layout-check-fails \
         track-check track-check-fails xcheck xcheck-fails eco-changes eco-changes-fails \
         port-budget-check port-budget-check-fails
@@ -230,7 +231,7 @@ flat-timing:
 	$(call flat_run,SS,shift)
 	$(call flat_run,FF,func)
 	$(call flat_run,FF,shift)
-	$(call judge,$(FLAT_REPORTS),8)
+	$(call judge,$(FLAT_REPORTS),36)
 
 flat-timing-fails:
 	@mkdir -p $(OWN)
@@ -260,6 +261,36 @@ else
 flat-timing flat-timing-fails:
 	$(MAKE) --no-print-directory $@ LEVEL=$(TOP_LEVEL)
 endif
+
+# ----------------------------------------------------------------------
+# Clock edges and scan enables by mode
+# ----------------------------------------------------------------------
+
+# The stock timer reads the level with its partitions' netlists. The
+# layout tool's timer keeps a clock gate's rising arc where the stock one
+# drops it, so only the stock timer shows constraints that lose the edge.
+EDGE_NAME    ?= edges
+EDGE_REPORTS  = $(foreach mode,func shift,$(OWN)/$(EDGE_NAME)/$(mode).rpt)
+edge_run      = LEVEL=$(LEVEL) CORNER=SS MODE=$(1) NETLISTS="$(NETLIST) $(PARTITION_NETLIST)" \
+                  SDC_FILE=$(FLAT_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(OWN)/$(EDGE_NAME)/$(1).rpt \
+                  $(TIME_LIMIT) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_edges_stock.tcl \
+                  > $(OWN)/$(EDGE_NAME)/$(1).log 2>&1 || { tail -20 $(OWN)/$(EDGE_NAME)/$(1).log; exit 1; }
+
+clock-edge-check:
+	$(call require,$(NETLIST) $(PARTITION_NETLIST))
+	@mkdir -p $(OWN)/$(EDGE_NAME)
+	$(call edge_run,func)
+	$(call edge_run,shift)
+	$(call judge,$(EDGE_REPORTS),10)
+
+EDGE_PORT_CASE := tests/cases/clock_edges_port_case.sed
+
+clock-edge-check-fails:
+	@mkdir -p $(OWN)/edge_case
+	sed -f $(EDGE_PORT_CASE) $(FLAT_SDC_shift) > $(OWN)/edge_case/port_shift.sdc
+	@if cmp -s $(FLAT_SDC_shift) $(OWN)/edge_case/port_shift.sdc; then echo "$(EDGE_PORT_CASE) changes nothing"; exit 1; fi
+	$(call expect_failure,$(MAKE) --no-print-directory clock-edge-check FLAT_SDC_shift=$(OWN)/edge_case/port_shift.sdc \
+	  EDGE_NAME=edge_case/port,$(OWN)/edge_case/port.log,$(call case_field,$(EDGE_PORT_CASE),expect))
 
 # ----------------------------------------------------------------------
 # Clock insertion and skew
@@ -573,26 +604,26 @@ endif
 # ----------------------------------------------------------------------
 
 OWN_CHECKS := scan-check:$(PARTITION_LEVEL) scan-check:$(TOP_LEVEL) flat-timing:$(TOP_LEVEL) \
-              clock-check:$(PARTITION_LEVEL) clock-check:$(TOP_LEVEL) vt-check:$(PARTITION_LEVEL) \
-              vt-check:$(TOP_LEVEL) layout-check:$(PARTITION_LEVEL) layout-check:$(TOP_LEVEL) \
+              clock-edge-check:$(PARTITION_LEVEL) clock-edge-check:$(TOP_LEVEL) clock-check:$(PARTITION_LEVEL) \
+              clock-check:$(TOP_LEVEL) vt-check:$(PARTITION_LEVEL) vt-check:$(TOP_LEVEL) layout-check:$(PARTITION_LEVEL) layout-check:$(TOP_LEVEL) \
               track-check:$(TOP_LEVEL) xcheck:$(TOP_LEVEL) port-budget-check:$(TOP_LEVEL)
 
 # Revision B leaves the partition as it is, so its checks are the base's.
 ifeq ($(REVISION),b)
-OWN_CHECKS := $(foreach check,scan-check flat-timing clock-check vt-check layout-check track-check xcheck \
-              eco-changes port-budget-check,$(check):$(REVISION_LEVEL))
+OWN_CHECKS := $(foreach check,scan-check flat-timing clock-edge-check clock-check vt-check layout-check track-check \
+              xcheck eco-changes port-budget-check,$(check):$(REVISION_LEVEL))
 endif
 
 # The ECO's levels run the checks of the level that they change or hold.
 ifneq ($(ECO1_LEVEL),)
 ifeq ($(ECO1_LEVEL),$(PARTITION_LEVEL)_eco1)
-OWN_CHECKS := $(foreach check,scan-check clock-check vt-check layout-check,$(check):$(ECO1_LEVEL))
+OWN_CHECKS := $(foreach check,scan-check clock-edge-check clock-check vt-check layout-check,$(check):$(ECO1_LEVEL))
 else ifeq ($(REVISION),b)
-OWN_CHECKS := $(foreach check,scan-check flat-timing clock-check vt-check layout-check track-check xcheck \
-              eco-changes port-budget-check,$(check):$(ECO1_LEVEL))
+OWN_CHECKS := $(foreach check,scan-check flat-timing clock-edge-check clock-check vt-check layout-check track-check \
+              xcheck eco-changes port-budget-check,$(check):$(ECO1_LEVEL))
 else
-OWN_CHECKS := $(foreach check,scan-check flat-timing clock-check vt-check layout-check track-check \
-              xcheck port-budget-check,$(check):$(ECO1_LEVEL))
+OWN_CHECKS := $(foreach check,scan-check flat-timing clock-edge-check clock-check vt-check layout-check \
+              track-check xcheck port-budget-check,$(check):$(ECO1_LEVEL))
 endif
 endif
 

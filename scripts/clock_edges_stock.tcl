@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------
+# clock_edges_stock.tcl: clock edge count in the stock timer
+# ----------------------------------------------------------------------
+
+# The stock timer drops a cell's unconditional arc once another arc's
+# condition is true, as sign-off's and integration's timers may, so the
+# count reads the constraints as they do. The netlists are linked
+# through their hierarchy, with ideal clocks and no parasitics, since an
+# edge reaches a pin or not whatever the delays.
+set platform $::env(PLATFORM_DIR)
+set corner   $::env(CORNER)
+set mode     $::env(MODE)
+source scripts/clock_edges.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+foreach netlist $::env(NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(LEVEL)
+
+set ::clock_tree_built 0
+read_sdc $::env(SDC_FILE)
+
+set report [open $::env(REPORT) w]
+puts $report "clock edges of $::env(LEVEL), corner $corner, mode $mode, stock timer"
+puts $report "netlists: $::env(NETLISTS)"
+puts $report "constraints: $::env(SDC_FILE)"
+foreach line [clock_edge_lines $corner $mode] {
+  puts $report $line
+}
+close $report

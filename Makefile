@@ -63,7 +63,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-COMMON      := flow/common.tcl flow/$(LEVEL)/settings.tcl tools/layout_hooks.tcl
+# Every stage of the top reads the partition's views, so that their
+# sums are among each stage's inputs. Without them, a top placed against
+# one build of the partition kept its placement after the partition was
+# built again, and only the later stages saw the new views.
+COMMON      := flow/common.tcl flow/$(LEVEL)/settings.tcl tools/layout_hooks.tcl $(PARTITION) $(PARTITION_FAST)
 CONSTRAINTS := constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc constraints/drivers.sdc
 
 # ----------------------------------------------------------------------
@@ -75,7 +79,7 @@ $(BUILD)/1_synth.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/$(LEVEL
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	$(synthesize)
 
-$(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v flow/$(LEVEL)/floorplan.tcl $(COMMON) $(CONSTRAINTS) $(PARTITION) FORCE
+$(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v flow/$(LEVEL)/floorplan.tcl $(COMMON) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
 	$(call layout,flow/$(LEVEL)/floorplan.tcl,2_1_floorplan)
@@ -112,28 +116,26 @@ $(BUILD)/4_1_clock_tree.odb: $(BUILD)/4_1_clock_tree.stamp
 	$(call layout,flow/$(LEVEL)/clock_tree.tcl,4_1_clock_tree)
 	@cat $(BUILD)/4_1_clock_tree.rpt
 
-$(BUILD)/4_2_clock_repair.stamp: $(BUILD)/4_1_clock_tree.odb flow/clock_repair.tcl $(COMMON) $(CONSTRAINTS) \
-  $(PARTITION_FAST) FORCE
+$(BUILD)/4_2_clock_repair.stamp: $(BUILD)/4_1_clock_tree.odb flow/clock_repair.tcl $(COMMON) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD)/4_2_clock_repair.odb: $(BUILD)/4_2_clock_repair.stamp
 	$(call layout,flow/clock_repair.tcl,4_2_clock_repair)
 	@cat $(BUILD)/4_2_clock_repair_timing.rpt
 
-$(BUILD)/5_1_global_route.stamp: $(BUILD)/4_2_clock_repair.odb flow/global_route.tcl $(COMMON) $(CONSTRAINTS) \
-  $(PARTITION_FAST) FORCE
+$(BUILD)/5_1_global_route.stamp: $(BUILD)/4_2_clock_repair.odb flow/global_route.tcl $(COMMON) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
 	$(call layout,flow/global_route.tcl,5_1_global_route)
 	@grep -h 'GRT-90\(11\|12\)' $(BUILD)/5_1_global_route.log || true
 	@cat $(BUILD)/5_1_global_route_timing.rpt
 
-$(BUILD)/5_2_route.stamp: $(BUILD)/5_1_global_route.odb flow/route.tcl $(COMMON) $(CONSTRAINTS) $(PARTITION_FAST) FORCE
+$(BUILD)/5_2_route.stamp: $(BUILD)/5_1_global_route.odb flow/route.tcl $(COMMON) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 	$(call layout,flow/route.tcl,5_2_route)
 	@grep -h 'DRT-9910' $(BUILD)/5_2_route.log || true
 
-$(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb flow/eco.tcl $(COMMON) $(CONSTRAINTS) $(PARTITION_FAST) FORCE
+$(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb flow/eco.tcl $(COMMON) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(call layout,flow/eco.tcl,5_3_eco)
@@ -145,11 +147,18 @@ $(BUILD)/5_4_fill.stamp: $(BUILD)/5_3_eco.odb flow/fill.tcl $(COMMON) FORCE
 $(BUILD)/5_4_fill.odb: $(BUILD)/5_4_fill.stamp
 	$(call layout,flow/fill.tcl,5_4_fill)
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_4_fill.odb flow/final.tcl $(COMMON) $(CONSTRAINTS) $(PARTITION_FAST) FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/5_4_fill.odb flow/final.tcl $(COMMON) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(call layout,flow/final.tcl,6_final)
 	@cat $(BUILD)/6_final_timing.rpt
+
+# Shift mode of the routed level, in a session of its own
+$(BUILD)/6_final_shift.stamp: $(BUILD)/6_final.odb flow/shift_report.tcl $(COMMON) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD)/6_final_shift.rpt: $(BUILD)/6_final_shift.stamp
+	$(call layout,flow/shift_report.tcl,6_final_shift)
+	@cat $@
 
 # The GDS keeps every cell as an instance of its own layout; the SRAMs
 # have none and stay black boxes.
@@ -196,8 +205,8 @@ floorplan:    $(BUILD)/2_3_scan_swap.odb
 place:        $(BUILD)/3_place.odb
 cts:          $(BUILD)/4_2_clock_repair.odb
 global-route: $(BUILD)/5_1_global_route.odb
-route:        $(BUILD)/6_final.odb
-gds:          $(BUILD)/6_final.gds
+route:        $(BUILD)/6_final.odb $(BUILD)/6_final_shift.rpt
+gds:          $(BUILD)/6_final.gds $(BUILD)/6_final_shift.rpt
 views:        $(BUILD)/views/$(LEVEL).lef
 
 # Both levels to GDS, the partition first

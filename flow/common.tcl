@@ -116,7 +116,7 @@ proc load_stage {name {corners single}} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     estimate_parasitics -placement
   }
-  read_sdc constraints/${level}_func.sdc
+  read_sdc constraints/${level}_[expr {[info exists ::flow_mode] ? $::flow_mode : "func"}].sdc
 }
 
 proc save_stage {name} {

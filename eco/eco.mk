@@ -109,14 +109,20 @@ eco: $(REVB)/revision_b.rpt
 # Picture
 # ----------------------------------------------------------------------
 
-# Revision B's east end, pipe 3 and the east region, with each cell that
-# the revision resized marked on M9
+# Revision B's east end above the SRAM band, with the lane's nets in
+# yellow and the resized cells in red. Supply nets, other routing, fill,
+# taps and cell pins are hidden, since the top's M9 supply pins and the
+# partition's M5 straps would cover the lane.
+REVB_LANE = $(shell echo 'source eco/settings.tcl; puts $$lane_pattern' | tclsh)
+
 .PHONY: eco-picture
 eco-picture: $(REVB)/revision_b.rpt
 	@mkdir -p doc/images
-	@awk '$$2 == "resized" { print $$1, "M9" }' $(REVB)/revision_b.rpt > $(REVB)/picture_marks.txt
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(REVB)/6_final.def \
-	  PICTURE_LEFS=$(BUILD_ROOT)/tiv_pipe/views/tiv_pipe.lef PICTURE_RESOLUTION=0.2 \
-	  PICTURE_AREA="400 0 632.664 159.84" PICTURE_MARK_FILE=$(REVB)/picture_marks.txt \
+	@awk '$$2 == "resized" && $$1 != "Cells" { print $$1 }' $(REVB)/revision_b.rpt > $(REVB)/picture_cells.txt
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(REVB)/6_final.def \
+	  PICTURE_LEFS=$(BUILD_ROOT)/tiv_pipe/views/tiv_pipe.lef PICTURE_RESOLUTION=0.1 \
+	  PICTURE_AREA="400 100 632.664 159.84" PICTURE_PORTS='$(REVB_LANE)' \
+	  PICTURE_CELL_FILE=$(REVB)/picture_cells.txt \
+	  PICTURE_HIDE="Nets/Power Nets/Ground Nets/Signal Nets/Clock Instances/Physical/* Misc/Instances/Pins" \
 	  PICTURE_PNG=doc/images/tiv_revb_east.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(REVB)/picture.log 2>&1 || { tail -20 $(REVB)/picture.log; exit 1; }

@@ -48,9 +48,100 @@ if {[llength $marks]} {
   }
 }
 
-# An area in um crops the picture
-set area {}
-if {[info exists ::env(PICTURE_AREA)] && [llength $::env(PICTURE_AREA)]} {
-  set area [list -area $::env(PICTURE_AREA)]
+# Highlighted nets, in yellow: the net of each port that matches a
+# pattern of PICTURE_PORTS, and the nets that drive it through buffers
+# and inverters
+proc buffer_input {inst} {
+  set inputs {}
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  if {[llength $inputs] == 1 && $outputs == 1} {
+    return [lindex $inputs 0]
+  }
+  return ""
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) {*}$area $::env(PICTURE_PNG)
+
+set block [ord::get_db_block]
+set highlights {}
+if {[info exists ::env(PICTURE_PORTS)] && [llength $::env(PICTURE_PORTS)]} {
+  set highlight_nets {}
+  foreach pattern $::env(PICTURE_PORTS) {
+    set found 0
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} continue
+      incr found
+      set net [$bterm getNet]
+      while {$net ne "NULL" && ![dict exists $highlight_nets [$net getName]]} {
+        dict set highlight_nets [$net getName] 1
+        set driver_input ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver_input [buffer_input [$iterm getInst]]
+          }
+        }
+        set net [expr {$driver_input eq "" ? "NULL" : [$driver_input getNet]}]
+      }
+    }
+    if {$found == 0} {
+      error "picture: no port matches $pattern"
+    }
+  }
+  foreach name [dict keys $highlight_nets] {
+    lappend highlights [list net $name 1]
+  }
+}
+
+# Highlighted cells, in red: one instance name a line
+if {[info exists ::env(PICTURE_CELL_FILE)] && $::env(PICTURE_CELL_FILE) ne ""} {
+  set channel [open $::env(PICTURE_CELL_FILE)]
+  set names [read $channel]
+  close $channel
+  if {[llength $names] == 0} {
+    error "picture: no cell in $::env(PICTURE_CELL_FILE)"
+  }
+  foreach name $names {
+    if {[$block findInst $name] eq "NULL"} {
+      error "picture: no instance $name"
+    }
+    lappend highlights [list inst $name 4]
+  }
+}
+
+# Display controls turned off, such as Nets/Power
+set options {}
+if {[info exists ::env(PICTURE_HIDE)]} {
+  foreach control $::env(PICTURE_HIDE) {
+    lappend options -display_option [list $control false]
+  }
+}
+
+# An area in um crops the picture
+if {[info exists ::env(PICTURE_AREA)] && [llength $::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
+}
+
+# Highlights are drawn only by the layout viewer, so a picture with any
+# is saved from a hidden viewer, which needs QT_QPA_PLATFORM=offscreen
+# on a machine without a display. save_image only warns when it cannot
+# write the file, so the file is removed first and looked for after.
+file delete $::env(PICTURE_PNG)
+if {[llength $highlights]} {
+  gui::show {
+    foreach highlight $highlights {
+      lassign $highlight kind name group
+      gui::highlight_$kind $name $group
+    }
+    save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
+  } false
+} else {
+  save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
+}
+if {![file exists $::env(PICTURE_PNG)]} {
+  error "picture: $::env(PICTURE_PNG) was not written"
+}

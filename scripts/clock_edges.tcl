@@ -20,7 +20,7 @@ proc clock_edge_lines {corner mode} {
       dict incr kinds scan
     } elseif {[string match fakeram* $reference]} {
       dict incr kinds memory
-    } elseif {[string match spare* [get_name [$pin instance]]]} {
+    } elseif {[string match spare* [lindex [split [get_full_name [$pin instance]] /] end]]} {
       dict incr kinds spare
     } else {
       dict incr kinds other

@@ -16,7 +16,7 @@ export QT_QPA_PLATFORM := offscreen
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts global-route route gds views layout checks checks-fail floorplan-check floorplan-check-fails \
-        ci ci-flow ci-signoff equivalence-check early early-synth picture partition-sources clean-level FORCE
+        ci ci-flow ci-build ci-signoff equivalence-check early early-synth picture partition-sources clean-level FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------
@@ -289,16 +289,49 @@ clean-level:
 ci-flow:
 	$(MAKE) --no-print-directory checks checks-fail floorplan-check floorplan-check-fails LEVEL=tiv_pipe
 
-# The function checks run at both revisions of the fixed ranges.
-ci-signoff:
-	@for level in $(LEVELS) tiv_pipe_eco1 tiv_eco1; do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD_ROOT)/signoff/ci_$$level \
-	  || exit 1; done
-
-ci: ci-flow
+# Equivalence and early runs
+ci-build: ci-flow
 	$(MAKE) --no-print-directory equivalence-check early LEVEL=tiv_pipe
 	$(MAKE) --no-print-directory early-synth LEVEL=tiv
-	$(MAKE) --no-print-directory ci-signoff
+
+# Consoles of the runs side by side
+CI_LOGS := $(BUILD_ROOT)/ci
+
+# Each sign-off run gets a fixed job count, never the machine's, so that
+# the runs and the flow's 4 threads stay within 15 cores. The tops get the
+# larger share because their mutants take the longest.
+CI_SIGNOFF_JOBS := tiv=4 tiv_eco1=4 tiv_pipe=1 tiv_pipe_eco1=1
+
+# The function checks at both revisions of the fixed ranges
+define ci_start_signoff
+	for run in $(CI_SIGNOFF_JOBS); do level=$${run%=*}; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $${run#*=} \
+	    --out $(BUILD_ROOT)/signoff/ci_$$level > $(CI_LOGS)/$$level.txt 2>&1 & runs="$$runs $$level:$$!"; done
+endef
+
+# Every run is waited for by its own PID, so that no failure is lost.
+define ci_wait
+	status=0; failed=; \
+	for run in $$runs; do wait $${run#*:} || { status=1; failed="$$failed $${run%:*}"; }; done; \
+	for run in $$runs; do name=$${run%:*}; \
+	  { grep -h '^SIGNOFF\|^equivalence exit' $(CI_LOGS)/$$name.txt || echo "no verdict line"; } \
+	    | sed "s/^/$$name: /"; done; \
+	for name in $$failed; do \
+	  echo "---- $$name failed, the end of $(CI_LOGS)/$$name.txt"; tail -30 $(CI_LOGS)/$$name.txt; done; \
+	exit $$status
+endef
+
+ci-signoff:
+	@mkdir -p $(CI_LOGS); runs=; \
+	$(ci_start_signoff); \
+	$(ci_wait)
+
+# The flow beside the sign-off runs
+ci:
+	@mkdir -p $(CI_LOGS); \
+	$(MAKE) --no-print-directory ci-build > $(CI_LOGS)/flow.txt 2>&1 & runs="flow:$$!"; \
+	$(ci_start_signoff); \
+	$(ci_wait)
 
 # ----------------------------------------------------------------------
 # The project's own sign-off checks

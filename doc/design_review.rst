@@ -13,9 +13,11 @@ Tunnel inner-header validator: design review
 The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it. Findings 1 to 11 came from the first
 review, 12 to 14 from a second one, 15 to 19 from a review of the
-revision-B ECO plan (plan section 10), and 20 to 24 from a review of the
+revision-B ECO plan (plan section 10), 20 to 24 from a review of the
 plan's sections on spare cells, decap and the fixed-range ECO (plan
-sections 11 and 12), given with the specification's change alone. Each fault is listed below with its
+sections 11 and 12), given with the specification's change alone, and 25
+to 33 from a review of the scan shift constraints and repair of release
+1.2 (plan section 13), given with the specification and the plan. Each fault is listed below with its
 failing case, its severity, the fix now in the plan and the specification,
 and the test or run that covers it.
 
@@ -148,6 +150,51 @@ and the test or run that covers it.
      - serious
      - Compact clusters cut the nets that the router moved from 1,685 to about 900 and the clock nets among them from 11 to 4. The ECO fails if a clock net loses or changes a pin, and if the clock pin's tree latency in any view moves by more than 0.8 ps against the base's; it lists every other arc's largest change, which the tops' sign-off times again. Each comparison has a bad case that it must reject.
      - The ECO's net and view comparisons and their bad cases, and sign-off of both tops with the ECO's views.
+   * - 25
+     - With the scan flops' enables held in shift and the port free, the port reaches the 158 clock gates' test enables (35 in each partition, 18 at the top) in shift only, and repair under the functional constraints, which hold the port at 0, never sees those paths. With an input delay counted from the port's own clock edge, every gate would miss hold at FF.
+     - serious
+     - The port's shift delays count from the mean register clock arrival, as every port budget does, so the enable reaches each gate after the gate's clock. The flat check times the scan enable to every gate in shift at both corners and fails on a negative slack.
+     - Flat timing in shift (run record "Scan shift timing", section 3).
+   * - 26
+     - The partitions' views carry no arcs on ``scan_en``, so the top's sign-off never times the enable to the partitions' gates, and the partition's budget of 0 to 4 ns leaves out the top's tree.
+     - moderate
+     - The flat check reads the partitions' netlists and times the enable to their gates with the top's budget.
+     - Flat timing in shift, whose worst gate lies in pipe 0.
+   * - 27
+     - The scan flops' enables are held in both modes, so the change from shift to capture is timed in neither.
+     - moderate
+     - In shift the flat check takes the case off the scan flops' enables of ``clk`` and times the enable to them at the shift clock. The flops of ``ring_clk`` are left out, since their enable crosses from ``clk`` under the crossing bound.
+     - Flat timing in shift, setup and hold at the enables with the case off.
+   * - 28
+     - A register that is no scan flop, or a filter that matches no scan flop, leaves a flop out of the chains or the scan muxes unset with no message; the clock edge counts alone would pass.
+     - moderate
+     - The counts sort the register clock pins into scan flops, memories and unused spares, and fail on any other; they also count the scan flops whose enable is held at the mode's value. A netlist from before the scan swap gets no case, by design.
+     - Flat timing and the stock-timer check in both modes (12 spares and 4 memories in each partition, 26 spares and 3 memories at the top).
+   * - 29
+     - A gate whose enable is constant 1 loses its rising arc in every mode in the stock timer, not only when its test enable is held.
+     - checked
+     - No gate's enable is constant: the stock-timer count in functional mode finds every register with a rising edge.
+     - The stock-timer check in functional mode.
+   * - 30
+     - The layout tool's timer keeps the gate's rising arc, so the flat check could not fail on the release 1.1 constraints.
+     - moderate
+     - The counts also run in the stock timer, which rejects the 1.1 shift constraints, and the flat check has a bad case of its own, with the gates' clock arcs disabled.
+     - Both checks' bad cases.
+   * - 31
+     - Repair under the functional constraints may miss a shift path that the functional mode does not time, such as one under a conditional check of the scan flop.
+     - checked
+     - Every ``SI`` and ``SE`` check of the scan flops, and every ``ENA`` and ``SE`` check of the gates, has an arc without a condition whose values are no smaller than any conditional one's, so the enable at 0 keeps the full checks. The scan ports keep the functional minimum delays, and chain 4 is timed on ``ring_clk`` in both modes. The shift constraints keep the top's crossing bounds for the functional paths that shift also times.
+     - The flow's shift report and sign-off's shift slack at every configuration.
+   * - 32
+     - A shift hold miss on the ECO's partition could not be mended, since the ECO adds no cell and moves no wire of the tree.
+     - moderate
+     - The ECO uses no flop, and its changed paths do not reach a scan input. The base keeps its shift hold margin, and sign-off times the ECO's levels in shift.
+     - Sign-off's shift slack at ``tiv_pipe_eco1``, ``tiv_eco1`` and ``tiv_revb_eco1``.
+   * - 33
+     - A clock gate whose test enable is not driven from ``scan_en`` passes the timing counts and still stops its registers in shift while its enable is low.
+     - open
+     - The gates are instantiated in one wrapper that ties the test enable to ``scan_en``; no test checks the connection in the netlist.
+     - None.
 
 2. Status
 =========

@@ -1014,3 +1014,36 @@ with a ``[frozen]`` table against the base's routed partition that keeps the
 placement, the base layers, the clock tree, the ports, the pins and the
 outline. ``tiv_eco1`` and ``tiv_revb_eco1`` sign off the base top and
 revision B, unchanged, with the ECO's partition views, GDS and report.
+
+13. Scan shift timing
+=====================
+
+Shift runs at 100 MHz with the functional uncertainty and derates. The
+shift constraints hold the enable of every scan flop at 1 on the flop's
+``SE`` pin, not on the ``scan_en`` port. Held at the port, the value also
+reaches the clock gates' test enable, where it makes the condition of a
+falling arc of the gate true. The stock timer then drops the gate's arc
+without a condition, which carries the rising edge, and the registers
+behind the 158 gates (35 in each partition, 18 at the top) lose their
+shift clock. With the port free, the gates' test enable is timed from
+the port, whose shift delays count from the mean register clock arrival
+like every other port budget. The functional constraints hold the port
+at 0, as before.
+
+Repair runs under the functional constraints only. The scan flop's
+``SI`` and ``SE`` checks and the gate's ``ENA`` and ``SE`` checks each
+have an arc without a condition that the enable at 0 keeps, and whose
+values bound the conditional ones, so every scan path is repaired for
+hold with the clocks, uncertainty and derates of shift, and for setup at
+the tighter functional period. Hold buffers go on the failing load pin,
+which for a scan path is the scan input and never a functional ``D``.
+The chains stay ordered by placement (section 8). Each routed level is
+also reported under the shift constraints alone, with its hold buffers
+sorted by the inputs that they reach.
+
+The own checks count, in each mode, the register clock pins with a rising
+edge, the scan flops whose enable is held at the mode's value and the
+scan inputs with a setup and a hold check, in the flat timing and in the
+stock timer at each level. In shift the flat timing also times the scan
+enable to every gate and, with the case taken off the scan flops of
+``clk``, to those flops at the shift clock.

@@ -12,20 +12,7 @@ set corner   $::env(CORNER)
 set mode     $::env(MODE)
 source scripts/clock_edges.tcl
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source scripts/kit_views.tcl
 
 foreach netlist $::env(NETLISTS) {
   read_verilog $netlist

@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------
 
 set platform  $::env(PLATFORM_DIR)
-set nldm      $platform/lib/NLDM
 set corner    $::env(CORNER)
 set mode      $::env(MODE)
 set level     $::env(LEVEL)
@@ -20,20 +19,7 @@ foreach name [list $::env(NETLIST) $::env(SPEF) $::env(SDC_FILE)] {
 # Libraries of the corner
 # ----------------------------------------------------------------------
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-    read_liberty $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
-  }
-  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $nldm/fakeram_256x128.lib
+source scripts/kit_views.tcl
 
 # The top sees each copy of the partition through its view of the corner.
 if {$level ne $partition} {

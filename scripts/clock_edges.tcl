@@ -68,6 +68,25 @@ proc clock_edge_lines {corner mode} {
   }
   lappend lines $line
 
+  # Clock gates' test enables, each reached from the scan enable in shift
+  if {$mode eq "shift"} {
+    set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] \
+      -filter "lib_pin_name == SE"]
+    set unreached {}
+    foreach pin $gate_enables {
+      if {[llength [find_timing_paths -from [get_ports scan_en] -to $pin -path_delay max]] == 0} {
+        lappend unreached [get_full_name $pin]
+      }
+    }
+    set line [format "%s  %-4s %-5s scan enable reaches %d of %d clock gates' test enables" \
+      [expr {[llength $unreached] || [llength $gate_enables] == 0 ? "FAIL" : "ok  "}] $corner $mode \
+      [expr {[llength $gate_enables] - [llength $unreached]}] [llength $gate_enables]]
+    if {[llength $unreached]} {
+      append line ", not [lindex $unreached 0]"
+    }
+    lappend lines $line
+  }
+
   # Scan inputs, setup and hold
   foreach {side check} {max setup min hold} {
     set untimed {}

@@ -231,7 +231,7 @@ flat-timing:
 	$(call flat_run,SS,shift)
 	$(call flat_run,FF,func)
 	$(call flat_run,FF,shift)
-	$(call judge,$(FLAT_REPORTS),36)
+	$(call judge,$(FLAT_REPORTS),38)
 
 flat-timing-fails:
 	@mkdir -p $(OWN)
@@ -281,9 +281,11 @@ clock-edge-check:
 	@mkdir -p $(OWN)/$(EDGE_NAME)
 	$(call edge_run,func)
 	$(call edge_run,shift)
-	$(call judge,$(EDGE_REPORTS),10)
+	$(call judge,$(EDGE_REPORTS),11)
 
 EDGE_PORT_CASE := tests/cases/clock_edges_port_case.sed
+EDGE_GATE_CASE := tests/cases/clock_edges_gate_tied.sed
+EDGE_NETLIST   := $(if $(PARTITION_NETLIST),PARTITION_NETLIST,NETLIST)
 
 clock-edge-check-fails:
 	@mkdir -p $(OWN)/edge_case
@@ -291,6 +293,10 @@ clock-edge-check-fails:
 	@if cmp -s $(FLAT_SDC_shift) $(OWN)/edge_case/port_shift.sdc; then echo "$(EDGE_PORT_CASE) changes nothing"; exit 1; fi
 	$(call expect_failure,$(MAKE) --no-print-directory clock-edge-check FLAT_SDC_shift=$(OWN)/edge_case/port_shift.sdc \
 	  EDGE_NAME=edge_case/port,$(OWN)/edge_case/port.log,$(call case_field,$(EDGE_PORT_CASE),expect))
+	sed -f $(EDGE_GATE_CASE) $($(EDGE_NETLIST)) > $(OWN)/edge_case/gate_tied.v
+	@if cmp -s $($(EDGE_NETLIST)) $(OWN)/edge_case/gate_tied.v; then echo "$(EDGE_GATE_CASE) changes nothing"; exit 1; fi
+	$(call expect_failure,$(MAKE) --no-print-directory clock-edge-check $(EDGE_NETLIST)=$(OWN)/edge_case/gate_tied.v \
+	  EDGE_NAME=edge_case/gate,$(OWN)/edge_case/gate.log,$(call case_field,$(EDGE_GATE_CASE),expect))
 
 # ----------------------------------------------------------------------
 # Clock insertion and skew

@@ -151,7 +151,7 @@ and the test or run that covers it.
      - Compact clusters cut the nets that the router moved from 1,685 to about 900 and the clock nets among them from 11 to 4. The ECO fails if a clock net loses or changes a pin, and if the clock pin's tree latency in any view moves by more than 0.8 ps against the base's; it lists every other arc's largest change, which the tops' sign-off times again. Each comparison has a bad case that it must reject.
      - The ECO's net and view comparisons and their bad cases, and sign-off of both tops with the ECO's views.
    * - 25
-     - With the scan flops' enables held in shift and the port free, the port reaches the 158 clock gates' test enables (35 in each partition, 18 at the top) in shift only, and repair under the functional constraints, which hold the port at 0, never sees those paths. With an input delay counted from the port's own clock edge, every gate would miss hold at FF.
+     - With the scan flops' enables held in shift and the port free, the port reaches the 188 clock gates' test enables (35 in each partition, 48 at the top) in shift only, and repair under the functional constraints, which hold the port at 0, never sees those paths. With an input delay counted from the port's own clock edge, every gate would miss hold at FF.
      - serious
      - The port's shift delays count from the mean register clock arrival, as every port budget does, so the enable reaches each gate after the gate's clock. The flat check times the scan enable to every gate in shift at both corners and fails on a negative slack.
      - Flat timing in shift (run record "Scan shift timing", section 3).
@@ -192,9 +192,9 @@ and the test or run that covers it.
      - Sign-off's shift slack at ``tiv_pipe_eco1``, ``tiv_eco1`` and ``tiv_revb_eco1``.
    * - 33
      - A clock gate whose test enable is not driven from ``scan_en`` passes the timing counts and still stops its registers in shift while its enable is low.
-     - open
-     - The gates are instantiated in one wrapper that ties the test enable to ``scan_en``; no test checks the connection in the netlist.
-     - None.
+     - moderate
+     - In shift, the counts look for a path from the ``scan_en`` port to every gate's test enable, and fail on a gate that has none.
+     - The stock-timer check and the flat timing in shift (188 of 188 gates), and the stock-timer check's bad case with one gate's test enable tied low.
 
 2. Status
 =========

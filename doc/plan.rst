@@ -1024,7 +1024,7 @@ shift constraints hold the enable of every scan flop at 1 on the flop's
 reaches the clock gates' test enable, where it makes the condition of a
 falling arc of the gate true. The stock timer then drops the gate's arc
 without a condition, which carries the rising edge, and the registers
-behind the 158 gates (35 in each partition, 18 at the top) lose their
+behind the 188 gates (35 in each partition, 48 at the top) lose their
 shift clock. With the port free, the gates' test enable is timed from
 the port, whose shift delays count from the mean register clock arrival
 like every other port budget. The functional constraints hold the port

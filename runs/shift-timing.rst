@@ -65,14 +65,18 @@ timing exception was added.
 The own checks count, in each mode, the register clock pins with a
 rising edge (and fail on any register that is not a scan flop, a memory
 or an unused spare), the scan flops whose enable is held at the mode's
-value, and the scan inputs with a setup and a hold check. The flat
+value, the clock gates' test enables that the ``scan_en`` port reaches
+in shift, and the scan inputs with a setup and a hold check. The flat
 timing check does this in the layout tool's timer with extracted
 parasitics, and in shift it also times the scan enable to the clock gates
 and, with the scan flops' case taken off, to the scan flops of ``clk``,
 which is the change from shift to capture. A second check runs the counts
 in the stock timer at each level. It rejects the 1.1 shift constraints
-(``tests/cases/clock_edges_port_case.sed``), and the flat check rejects
-disabled clock gates (``tests/cases/flat_timing_gate_disabled.sdc``).
+(``tests/cases/clock_edges_port_case.sed``) and a partition netlist with
+one gate's test enable tied low (``tests/cases/clock_edges_gate_tied.sed``),
+and the flat check rejects disabled clock gates
+(``tests/cases/flat_timing_gate_disabled.sdc``). The test enable count
+was added after the release build, and was run on its layouts.
 
 Repair is unchanged, and runs under the functional constraints. The
 scan flop's ``SI`` checks have an arc without a condition that stays when
@@ -117,7 +121,7 @@ figures below in shift. Its functional figures are those of release 1.1.
    Ends                                           Setup (SS)    Hold (FF)
    =============================================  ============  ============
    All ends                                       +529.4 ps     +7.7 ps
-   Clock gates' test enables, 158 gates           +2,673.5 ps   +84.8 ps
+   Clock gates' test enables, 188 gates           +2,673.5 ps   +84.8 ps
    Scan flops' enables of ``clk``, case off       +2,726.8 ps   +8.7 ps
    =============================================  ============  ============
 
@@ -182,7 +186,6 @@ its final stage.
 
 The change from shift to capture is timed at the scan flops of ``clk``
 only; the 164 flops of ``ring_clk`` get the enable across the crossing
-bound. No test checks that each gate's test enable is driven from
-``scan_en`` in the netlist (design review, finding 33). The counts of
+bound. The counts of
 the stock timer run with ideal clocks and judge only whether an edge or a
 check exists; the slacks come from the flat check and from sign-off.

@@ -95,6 +95,14 @@ is beside this file.
    T23      tiv       release 1.1 build of 9c3c69d            GDS      +48.9       0       +8.1      4 e    0       47,602, as T22
    B7       tiv       release 1.1 build, revision B on T23    GDS      +27.6       0       +6.8      n/a    0       as B6
    E22      tiv_pipe  release 1.1 build, ECO on P19           GDS      +7.1        0       +7.8      n/a    0       as E21, latency 0.22 ps
+   P20      tiv_pipe  shift constraints on the scan flops     GDS      +6.6        0       +7.8      9 e    0       as P19
+   T24      tiv       shift constraints, views of P20         GDS      +48.9       0       +8.1      4 e    0       as T23
+   B8       tiv       revision B on T24                       GDS      +27.6       0       +6.8      n/a    0       as B7
+   E23      tiv_pipe  ECO on P20                              GDS      +7.1        0       +7.8      n/a    0       as E22
+   P21      tiv_pipe  release 1.2 build of 6459c21            GDS      +6.6        0       +7.8      9 e    0       as P20
+   T25      tiv       release 1.2 build of 6459c21            GDS      +48.9       0       +8.1      4 e    0       as T24
+   B9       tiv       release 1.2 build, revision B on T25    GDS      +27.6       0       +6.8      n/a    0       as B8
+   E24      tiv_pipe  release 1.2 build, ECO on P21           GDS      +7.1        0       +7.8      n/a    0       as E23
    =======  ========  ======================================  =======  ==========  ======  ========  =====  ======  ========================
 
 2. Records
@@ -122,7 +130,12 @@ configuration in ``release-1-1-signoff.txt``, and
 ``eco-fixed-ranges.rst`` the runs of the fixed-range ECO (E1 to E5, on
 working builds of the new base before P16) that led to E6, E7 to E12
 after it, and E14 to E21 on the views' clock latency. ``flow-ir-margin.rst`` also records T20, and ``revision-b.rst``
-B2 to B5.
+B2 to B5. ``shift-timing.rst`` records the scan shift constraints of
+release 1.2 on runs P20, T24, B8 and E23, whose layouts equal those of
+P19, T23, B7 and E22 byte for byte, and the cause of the difference
+between T20 and T21. ``release-1-2.rst`` records the clean build of
+release 1.2 (runs P21, T25, B9 and E24, commit 6459c21) and its sign-off,
+with the verdict lines in ``release-1-2-signoff.txt``.
 Runs P2, P3, T2 and T3 are described in their commit messages and below.
 
 P2 and P3. With 16 IPv4 and 4 IPv6 prefixes the partition placed 25,403

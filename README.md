@@ -11,74 +11,72 @@ verdict lane moved to the east edge and the lanes' outside budgets raised to
 445 ps, made by an ECO script on the routed base. Release 1.1 adds spare
 cells and decap to both levels and brings revision 1 of the fixed martian
 ranges (the documentation prefixes, reported in `INFO[23:16]`) to the
-routed partition as a metal-only ECO.
+routed partition as a metal-only ECO. Release 1.2 times scan shift at
+every register in any timer: the shift constraints hold the scan flops'
+enables rather than the `scan_en` port, and the own checks count, in each
+mode, the registers that get a rising clock edge and the scan inputs that
+are timed.
 
 ![Routed top level with its four partitions](doc/images/tiv_routed.png)
 
 ## Releases
 
 Each release is built from its commit by one `make signoff` from a clean
-checkout. Release 1.0 stays buildable from its own commit.
+checkout. Releases 1.0 and 1.1 stay buildable from their own commits.
 
 | Release | Commit | What changed | Runs | Sign-off |
 |---|---|---|---|---|
 | 1.0 | d43193e | base and revision B | P15, T18, B1 | SIGNOFF PASS at `tiv_pipe`, `tiv`, `tiv_pipe_revb`, `tiv_revb`, and `--release` on each |
 | 1.1 | 9c3c69d | spare cells and decap in both levels, minimum input budgets of the partition, the partition's own testbench, revision 1 of the fixed ranges as a metal ECO of the partition (`tiv_pipe_eco1`, `tiv_eco1`, `tiv_revb_eco1`) | P19, T23, B7, E22 | SIGNOFF PASS on all seven configurations with every own check, and `--release` on each |
+| 1.2 | 6459c21 | shift constraints under which every register gets a rising shift clock, clock edge counts in the own checks, the flow's shift report, the partition's views among every top stage's inputs, CI runs side by side | P21, T25, B9, E24 | SIGNOFF PASS on all seven configurations, each run with `--release`, with every own check |
 
 ## Status
 
-Release 1.1 is built from 9c3c69d. One `make signoff SIGNOFF_FLAGS=--record`
-ran from a clean checkout of 9c3c69d (runs P19, T23, B7 and E22, 2 h 25 min
-with four to six jobs a run); P19, T23 and B7 are byte for byte the
-layouts of P18, T22 and B6 in the build of 7d7b3ee, and E22 is the ECO of
-run E21. These are its verdicts.
+Release 1.2 is built from 6459c21. One `make signoff
+SIGNOFF_FLAGS=--release` ran from a clean checkout of 6459c21 (runs P21,
+T25, B9 and E24, 2 h 27 min), so each sign-off run, with its own
+folder, was a release run. The layouts are byte for byte those of
+release 1.1 (P19, T23, B7, E22), since the flow reads only the functional
+constraints; the shift constraints and the checks changed. These are the
+verdicts.
 
 | Configuration | Verdict |
 |---|---|
-| `tiv_pipe` | SIGNOFF PASS (27 checks) |
-| `tiv_pipe_revb` | SIGNOFF PASS (27 checks) |
-| `tiv_pipe_eco1` | SIGNOFF PASS (28 checks, frozen among them) |
-| `tiv` | SIGNOFF PASS (28 checks) |
-| `tiv_eco1` | SIGNOFF PASS (28 checks) |
-| `tiv_revb` | SIGNOFF PASS (29 checks, frozen among them) |
-| `tiv_revb_eco1` | SIGNOFF PASS (29 checks, frozen among them) |
+| `tiv_pipe` | SIGNOFF PASS (28 checks, release) |
+| `tiv_pipe_revb` | SIGNOFF PASS (28 checks, release) |
+| `tiv_pipe_eco1` | SIGNOFF PASS (29 checks, release, frozen among them) |
+| `tiv` | SIGNOFF PASS (29 checks, release) |
+| `tiv_eco1` | SIGNOFF PASS (29 checks, release) |
+| `tiv_revb` | SIGNOFF PASS (30 checks, release, frozen among them) |
+| `tiv_revb_eco1` | SIGNOFF PASS (30 checks, release, frozen among them) |
 
-Every own check passes on the five levels (42 in all), and `make eco1`
-passes, so `make signoff` ends without error.
+Every own check passes on the five levels (48 in all), and `make signoff`
+ends without error. The verdict lines are in
+`runs/release-1-2-signoff.txt`, and the build in the run record
+"Release 1.2 build".
 
-`signoff run --release`, each with its own `--out`, then ran on this
-build at all seven configurations, and each gives SIGNOFF PASS at the
-release bars: `tiv_pipe` and `tiv_pipe_revb` (28 checks), `tiv_pipe_eco1`,
-`tiv` and `tiv_eco1` (29), `tiv_revb` and `tiv_revb_eco1` (30). The four
-tops ran side by side at three jobs each, about 1 h 45 min each; there,
-the first run of `tiv_eco1` lost its routing check when the kernel's
-out-of-memory killer stopped one of the check's router processes, and
-that run is not counted: `tiv_eco1` ran again beside the drc seeds
-only, and passed. The verdict lines are in `runs/release-1-1-signoff.txt`.
+Scan shift is now timed at every register in any timer. Release 1.1 held
+`scan_en` at 1 at its port in shift, which also held the clock gates'
+test enable; the stock timer then drops the gate's rising arc, and only
+807 of the partition's 5,984 register clock pins (5,719 of 32,225 flat)
+got a rising shift clock there. Sign-off and the flat check, whose timers
+keep the arc, timed every scan input on 1.1 too. The shift constraints
+now hold the scan flops' enables instead, and the own checks count in
+each mode the registers with a rising edge, the held enables, the gates'
+test enables that `scan_en` reaches and the timed scan inputs, in the
+flat timing and in the stock timer (run record "Scan shift timing").
 
-The ECO holds: sign-off's frozen check passes with the placement, the base
-layers, the clock tree, the ports, the pins and the outline kept (0 cells
-added, removed, resized or moved; 181 spares wired, 332 nets routed again),
-equivalence proves the ECO's layout equal to the changed RTL's netlist,
-its changed paths keep +51.0, +45.6 and +85.6 ps of setup at SS, and the
-views' clock latency moves by 0.22 ps against the plan's 0.8 ps (E22).
-The ECO fixes every clock net's wire while it routes and blocks the free
-tracks beside the tree's upper wires for the detailed route; the build of
-7d7b3ee, without them, moved the latency by 2.36 ps (E13), and seven
-other ways of keeping the wires off the tree failed (E14 to E20, in the
-run record "Fixed-range ECO of the partition", section 6).
+Two builds of the top that differed (T20, T21) came from a top placed
+against an earlier build of the partition's views: the top's placement
+stages did not list the views among their inputs, and now do. Three
+builds of both levels side by side and the clean builds of 1.1 and 1.2
+gave the same databases byte for byte through global route.
 
-Closed since the build of 7d7b3ee: the ECO's own check of its views
-(E21, E22), and the release bars of the build of 9c3c69d, now run at all
-seven configurations with drc seeds 2 and 3 at `tiv_pipe_eco1` and `tiv`
-(P19, T23, B7, E22; run record "Release 1.1 build", section 4).
-Closed since the earlier build of 52c0b91 (P16, T19, B2, E6): the ECO's
-miss on a base path (-7.0 ps) and its slew (0.355 ns), now +6.4 ps of
-setup and no slew over the limit at `tiv_pipe_eco1` (E22); the tops'
-static drop of 2.18%, now 1.73% (T22, T23); revision B's track check, now
-with no lane wire below the band (B6, B7); the tops' ECO configurations,
-which inherited those misses.
-
+Closed since release 1.1: shift timing at every register (above), the
+repeatability of the top, revision B's picture (the moved lane and its
+drivers now drawn without the supply straps), the decap capacitance
+measured on the release build, and CI time (15 min 17 s side by side,
+against 28 min 24 s).
 
 Open items are listed below.
 
@@ -96,29 +94,27 @@ Open items are listed below.
 - `tiv_pipe_revb` reads the base partition's files, and sign-off refuses a
   frozen table whose start is the final layout itself, so that level has
   none.
-- Shift-mode timing is weak at both levels: with `scan_en` held at 1,
-  the timer passes only the clock gates' falling edge, so most register
-  clock pins get no rising clock in shift.
-- Two builds of the top from the same netlist and floorplan gave +48.9 and
-  +28.1 ps of setup in the flow's final report (T20, T21). The clean
-  build gave +48.9 ps again; the cause was not found.
+- The change from shift to capture is timed at the scan flops of `clk`
+  only. The 164 flops of `ring_clk` take the scan enable across the
+  crossing bound, which the flat check leaves out.
 
 ## Results
 
-Each figure names its run and the commit that builds it (release 1.1:
-9c3c69d, runs P19, T23, B7 and E22, and 7d7b3ee, runs P18, T22, B6 and
-E13; release 1.0: d43193e, runs P15, T18 and B1). P19's layout is byte for
-byte that of P18 and of P16 in the earlier build of 52c0b91, and T23's and
-B7's those of T22 and B6, so the base's figures of P18, T22 and B6 hold
-for 9c3c69d. Figures after routing are sign-off's unless marked as the
-project's own checks (own).
+Each figure names its run and the commit that builds it (release 1.2:
+6459c21, runs P21, T25, B9 and E24; release 1.1: 9c3c69d, runs P19, T23,
+B7 and E22, and 7d7b3ee, runs P18, T22, B6 and E13; release 1.0:
+d43193e, runs P15, T18 and B1). The layouts of P21, T25, B9 and E24 are
+byte for byte those of P19, T23, B7 and E22, and P19's, T23's and B7's
+those of P18, T22 and B6, so the layout's figures of those runs hold for
+both releases. Figures after routing are sign-off's unless marked as the
+project's own checks (own) or the flow's.
 
-| Target | Limit | Release 1.1 | Release 1.0 |
+| Target | Limit | Releases 1.2 and 1.1 | Release 1.0 |
 |---|---|---|---|
 | Block cells as placed (taps and fill aside) | about 118,000 (specification); about 145,000 (corrected plan) | 151,938: 4 x 26,554 and 45,722, of which 4 x 1,188 and 2,234 spares (P18, T22) | 144,749 |
 | Cells routed | none set | 29,940 partition, 47,602 top (P18, T22) | 27,034 and 45,305 |
 | Spare cells | the change and one more of its size | 1,188 a partition in 12 cone and 29 join clusters, 2,234 at the top in 23 and 52 (P18, T22); the ECO used 181 of the partition's, 1,007 left (E22) | none |
-| Decap | none set | 108 pF a partition, 200 pF in the top's rows, 633 pF in the block (TT, P16, T19; not measured again) | none |
+| Decap | none set | 108.1 pF a partition, 201.0 pF in the top's rows, 633.4 pF in the block at TT; 93.9, 174.5 and 549.9 pF at SS; 128.5, 239.1 and 753.0 pF at FF (P21, T25) | none |
 | Setup and hold, `tiv_pipe` | 0 ps | +6.2 ps (SS), +3.9 ps (FF) (P18) | +4.1 ps, +0.7 ps |
 | Setup and hold, `tiv_pipe_eco1` | 0 ps | +6.4 ps (SS), +4.2 ps (FF) (E22) | |
 | Changed paths of the ECO, setup at SS | 0 ps | +51.0, +45.6 and +85.6 ps; base +97.6, +91.6 and +129.8 ps, flow's timing (E22) | |
@@ -126,6 +122,12 @@ project's own checks (own).
 | Clock latency of the partition's views, ECO against base | 0.8 ps (plan) | 0.22 ps (SS), 0.19 ps (TT), 0.18 ps (FF), own (E22); 2.36 ps in E13 | |
 | Setup and hold, `tiv` | 0 ps | +53.9 ps (SS), +3.1 ps (FF) (T22) | +30.1 ps, +4.3 ps |
 | Setup and hold, `tiv_eco1` | 0 ps | +53.9 ps (SS), +3.1 ps (FF) (T23, E22) | |
+| Shift setup and hold, `tiv_pipe` and `tiv_pipe_revb` | 0 ps | +4,957.0 ps (SS), +3.9 ps (FF) (P21) | |
+| Shift setup and hold, `tiv_pipe_eco1` | 0 ps | +4,948.7 ps (SS), +4.2 ps (FF) (E24) | |
+| Shift setup and hold, `tiv`, `tiv_eco1`, `tiv_revb` and `tiv_revb_eco1` | 0 ps | +528.8 ps (SS), +3.1 ps (FF) (T25, B9, E24) | |
+| Flat shift setup and hold across the hierarchy | 0 ps | +529.4 ps (SS), +7.7 ps (FF); the clock gates' test enables +2,673.5 ps and +84.8 ps; the enables of the scan flops of `clk` with the case off +2,726.8 ps and +8.7 ps, own (T25) | |
+| Register clock pins with a rising shift clock | every register | 5,984 of 5,984 in the partition, 32,225 of 32,225 flat, in the stock timer and in the flat check; 807 and 5,719 in the stock timer under the 1.1 shift constraints, own (P21, T25) | |
+| Hold buffers that reach scan inputs only | none set | 520 in the partition (31.3 um2, 0.17% of its core), 550 at the top (37.6 um2), the flow's (P21, T25) | |
 | Flat setup and hold across the hierarchy | 0 ps | +24.0 ps (SS), +7.7 ps (FF); with the ECO's partition +17.4 ps and +7.7 ps, own (T23, E22) | +21.0 ps, +7.1 ps |
 | Partition minimum input budgets against the top's earliest arrival at FF | margin of 0 | least margin 9.0 ps (`hdr_*`), 19.1 ps (`mnt_*`), own (T22) | not checked |
 | Clock insertion and skew inside a partition | 250 ps and 40 ps | 205.4 ps and 29.6 ps (SS), own (T22) | 220.0 ps and 25.2 ps |
@@ -145,14 +147,16 @@ on a bad case that it must reject), proves the placed netlist equal to the
 RTL, runs sign-off's early checks on both levels, and runs sign-off's
 design, testbench, coverage and mutant checks of both levels at both
 revisions of the fixed ranges (`tiv_pipe`, `tiv`, `tiv_pipe_eco1`,
-`tiv_eco1`).
+`tiv_eco1`). The flow and the four sign-off runs go side by side with
+fixed job counts (14 cores in all), each console in `build/ci`; a clean
+run took 15 min 17 s with other jobs on the machine.
 
 `make signoff` rebuilds both levels to GDS, makes revision B
 (`make eco`) and the fixed-range ECO (`make eco1`), runs the full sign-off
 of all seven configurations and the project's own checks of every level
 (`make own-checks LEVEL=...` for `tiv`, `tiv_revb`, `tiv_pipe_eco1`,
-`tiv_eco1` and `tiv_revb_eco1`: scan shift, flat timing, clock insertion
-and skew, Vt mix, floorplan and utilization, M6 track budget, four-state
+`tiv_eco1` and `tiv_revb_eco1`: scan shift, flat timing, clock edges and
+scan enables by mode in the stock timer, clock insertion and skew, Vt mix, floorplan and utilization, M6 track budget, four-state
 check after reset, the ECO's changed cells, and the partition's minimum
 input budgets against the top). `make eco1` also compares the ECO's
 clock nets and views with the base's and times the changed paths, and
@@ -162,7 +166,7 @@ collects the views of both revisions under `build/handoff`.
 
 ![Partition after the fixed-range ECO: spare clusters, and the spares that the ECO took](doc/images/tiv_pipe_eco1_spares.png)
 
-![Revision B's east edge, with the moved verdict lane's resized drivers marked](doc/images/tiv_revb_east.png)
+![Revision B's east end, with the moved verdict lane's nets in yellow and its resized drivers in red](doc/images/tiv_revb_east.png)
 
 Required tools: the machine's `signoff` command, which is the project's
 sign-off, OpenROAD, Yosys, Verilator, KLayout and ngspice (for the decap

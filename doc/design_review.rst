@@ -217,7 +217,14 @@ E21). The runs and their cause are in the fixed-range ECO's run record,
 section 6. The clean build of release 1.1 at commit 9c3c69d (runs P19,
 T23, B7 and E22, E22 repeating E21) passes sign-off at all seven
 configurations, with ``--release`` on each (run record "Release 1.1
-build", sections 1 to 4).
+build", sections 1 to 4). The clean build of release 1.2 at commit
+6459c21 (runs P21, T25, B9 and E24) covers findings 25 to 32: every
+register gets a rising shift clock in both timers, the flat check times
+the scan enable to every clock gate and, with the case off, to the scan
+flops of ``clk`` with slack left, and sign-off's shift setup and hold
+pass at all seven configurations (run records "Scan shift timing" and
+"Release 1.2 build"). Finding 33's count came after that build and
+passes on its layouts.
 
 3. Surviving mutants
 ====================

@@ -185,6 +185,13 @@ An inverting chain gives out the complement of the bit shifted in, because
 its flops are stitched from their inverted outputs and the number of
 inversions along it is odd.
 
+The shift constraints hold the scan flops' ``SE`` pins at 1 rather than
+the ``scan_en`` port. A chip's own shift constraints should do the same:
+with the port held, the clock gates' test enable is held too, and the
+stock OpenSTA timer then drops the gates' rising arc, which leaves the
+registers behind the 188 gates without a shift clock. The port is timed
+to the gates' test enables in shift, from the mean register clock arrival.
+
 7. Views and hand-off
 =====================
 

@@ -28,7 +28,7 @@ checkout. Releases 1.0 and 1.1 stay buildable from their own commits.
 |---|---|---|---|---|
 | 1.0 | d43193e | base and revision B | P15, T18, B1 | SIGNOFF PASS at `tiv_pipe`, `tiv`, `tiv_pipe_revb`, `tiv_revb`, and `--release` on each |
 | 1.1 | 9c3c69d | spare cells and decap in both levels, minimum input budgets of the partition, the partition's own testbench, revision 1 of the fixed ranges as a metal ECO of the partition (`tiv_pipe_eco1`, `tiv_eco1`, `tiv_revb_eco1`) | P19, T23, B7, E22 | SIGNOFF PASS on all seven configurations with every own check, and `--release` on each |
-| 1.2 | 6459c21 | shift constraints under which every register gets a rising shift clock, clock edge counts in the own checks, the flow's shift report, the partition's views among every top stage's inputs, CI runs side by side | P21, T25, B9, E24 | SIGNOFF PASS on all seven configurations, each run with `--release`, with every own check |
+| 1.2 | 6459c21 | shift constraints under which every register gets a rising shift clock, clock edge counts in the own checks, the flow's shift report, the partition's views among every top stage's inputs | P21, T25, B9, E24 | SIGNOFF PASS on all seven configurations, each run with `--release`, with every own check |
 
 ## Status
 
@@ -62,9 +62,11 @@ test enable; the stock timer then drops the gate's rising arc, and only
 got a rising shift clock there. Sign-off and the flat check, whose timers
 keep the arc, timed every scan input on 1.1 too. The shift constraints
 now hold the scan flops' enables instead, and the own checks count in
-each mode the registers with a rising edge, the held enables, the gates'
-test enables that `scan_en` reaches and the timed scan inputs, in the
-flat timing and in the stock timer (run record "Scan shift timing").
+each mode the registers with a rising edge, the held enables and the
+timed scan inputs, in the flat timing and in the stock timer (run record
+"Scan shift timing"). The count of the gates' test enables that
+`scan_en` reaches came after the release build (5d4b9b6) and passes on
+its layouts.
 
 Two builds of the top that differed (T20, T21) came from a top placed
 against an earlier build of the partition's views: the top's placement
@@ -75,8 +77,8 @@ gave the same databases byte for byte through global route.
 Closed since release 1.1: shift timing at every register (above), the
 repeatability of the top, revision B's picture (the moved lane and its
 drivers now drawn without the supply straps), the decap capacitance
-measured on the release build, and CI time (15 min 17 s side by side,
-against 28 min 24 s).
+measured on the release build, and, after the release build, CI time
+(11 min 15 s side by side, against 28 min 24 s).
 
 Open items are listed below.
 
@@ -148,8 +150,9 @@ RTL, runs sign-off's early checks on both levels, and runs sign-off's
 design, testbench, coverage and mutant checks of both levels at both
 revisions of the fixed ranges (`tiv_pipe`, `tiv`, `tiv_pipe_eco1`,
 `tiv_eco1`). The flow and the four sign-off runs go side by side with
-fixed job counts (14 cores in all), each console in `build/ci`; a clean
-run took 15 min 17 s with other jobs on the machine.
+fixed job counts (14 cores in all), each console in `build/ci`. A clean
+run of commit 631886d with an empty HOME took 11 min 15 s on an
+otherwise idle machine, and an earlier one 15 min 17 s beside other jobs.
 
 `make signoff` rebuilds both levels to GDS, makes revision B
 (`make eco`) and the fixed-range ECO (`make eco1`), runs the full sign-off

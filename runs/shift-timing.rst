@@ -44,6 +44,16 @@ T23) with ideal clocks.
    Stock timer                  shift (1.2)      5,984 of 5,984  32,225 of 32,225
    ===========================  ===============  ==============  ================
 
+The stock timer's counts on the partition with the 1.1 shift constraints
+read as below (``clock-edge-check``, its bad case of those constraints).
+
+.. code-block:: text
+
+   FAIL  SS   shift rising clock edge at 807 of 5984 register clock pins, none at length_r2[0]$_DFF_P_/CLK
+   ok    SS   shift scan enable held at 1 at 5968 of 5968 scan flops
+   FAIL  SS   shift setup timed at 658 of 5968 scan inputs, not at length_r2[0]$_DFF_P_/SI
+   FAIL  SS   shift hold timed at 658 of 5968 scan inputs, not at length_r2[0]$_DFF_P_/SI
+
 In the stock timer with the 1.1 shift constraints, 658 of the
 partition's 5,968 scan inputs had a setup or hold check. Sign-off's own
 reports of release 1.1 time every scan input in shift: 5,968 at the

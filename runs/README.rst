@@ -95,6 +95,9 @@ is beside this file.
    T23      tiv       release 1.1 build of 9c3c69d            GDS      +48.9       0       +8.1      4 e    0       47,602, as T22
    B7       tiv       release 1.1 build, revision B on T23    GDS      +27.6       0       +6.8      n/a    0       as B6
    E22      tiv_pipe  release 1.1 build, ECO on P19           GDS      +7.1        0       +7.8      n/a    0       as E21, latency 0.22 ps
+   D1       both      P19 and T23 again from scratch          glob.    +44.8       0       n/a       n/a    n/a     as T23, byte for byte
+   D2       both      D1 again, side by side with it          glob.    +44.8       0       n/a       n/a    n/a     as D1
+   D3       both      D1 again, side by side with it          glob.    +44.8       0       n/a       n/a    n/a     as D1
    P20      tiv_pipe  shift constraints on the scan flops     GDS      +6.6        0       +7.8      9 e    0       as P19
    T24      tiv       shift constraints, views of P20         GDS      +48.9       0       +8.1      4 e    0       as T23
    B8       tiv       revision B on T24                       GDS      +27.6       0       +6.8      n/a    0       as B7
@@ -133,7 +136,8 @@ after it, and E14 to E21 on the views' clock latency. ``flow-ir-margin.rst`` als
 B2 to B5. ``shift-timing.rst`` records the scan shift constraints of
 release 1.2 on runs P20, T24, B8 and E23, whose layouts equal those of
 P19, T23, B7 and E22 byte for byte, and the cause of the difference
-between T20 and T21. ``release-1-2.rst`` records the clean build of
+between T20 and T21, with the repeat builds D1 to D3 (section 4; each
+level's WNS here is the top's at global route). ``release-1-2.rst`` records the clean build of
 release 1.2 (runs P21, T25, B9 and E24, commit 6459c21) and its sign-off,
 with the verdict lines in ``release-1-2-signoff.txt``.
 Runs P2, P3, T2 and T3 are described in their commit messages and below.

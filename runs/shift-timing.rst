@@ -172,7 +172,8 @@ drivers in colour, because the straps hid them.
 
 Runs T20 and T21 were said to build the top from the same netlist and
 floorplan, and gave +48.9 and +28.1 ps. Three builds of both levels from
-scratch, side by side at the pinned 4 threads, and the clean build of
+scratch (D1 to D3, from e0e3487), side by side at the pinned 4 threads,
+and the clean build of
 release 1.1 gave the same databases byte for byte through global route,
 at both levels, and the partition's through its final stage. The flow
 therefore repeats at its thread count.

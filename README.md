@@ -59,7 +59,7 @@ Scan shift is now timed at every register in any timer. Release 1.1 held
 `scan_en` at 1 at its port in shift, which also held the clock gates'
 test enable; the stock timer then drops the gate's rising arc, and only
 807 of the partition's 5,984 register clock pins (5,719 of 32,225 flat)
-got a rising shift clock there. Sign-off and the flat check, whose timers
+got a rising shift clock there (P19, T23, commit 9c3c69d). Sign-off and the flat check, whose timers
 keep the arc, timed every scan input on 1.1 too. The shift constraints
 now hold the scan flops' enables instead, and the own checks count in
 each mode the registers with a rising edge, the held enables and the
@@ -71,8 +71,9 @@ its layouts.
 Two builds of the top that differed (T20, T21) came from a top placed
 against an earlier build of the partition's views: the top's placement
 stages did not list the views among their inputs, and now do. Three
-builds of both levels side by side and the clean builds of 1.1 and 1.2
-gave the same databases byte for byte through global route.
+builds of both levels side by side (D1 to D3, from e0e3487) and the
+clean builds of 1.1 and 1.2 (T23, T25) gave the same databases byte for
+byte through global route.
 
 Closed since release 1.1: shift timing at every register (above), the
 repeatability of the top, revision B's picture (the moved lane and its

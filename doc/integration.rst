@@ -286,9 +286,9 @@ Some figures rest on models that are not characterized, and are estimates.
 10. Software
 ============
 
-Software must wait for the clearing after a main reset (``CAP_STATUS`` bit 16
-low, and the binding engine no longer busy) before it loads bindings, and
-must load the four ways of every pipe before it sets the anti-spoof enable.
+Software must wait for the clearing after a main reset (``CAP_STATUS`` bit
+16 low) before it loads bindings, and must load the four ways of every pipe
+before it sets the anti-spoof enable.
 A binding write replaces both bindings of a word, so software keeps the
 other binding by reading the word back first.
 

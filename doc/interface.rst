@@ -42,6 +42,9 @@ domain, and every register is reset synchronously.
                               cycles
    ==============  =========  ==========================================
 
+Either clock may run slower than its rated frequency. Each reset must then
+also be low for at least four cycles of the other clock.
+
 2.1 Main reset
 --------------
 
@@ -72,10 +75,12 @@ clearing are counted as lost to clearing (section 7.3).
 
 The ring domain is not reset by ``rst_n``. While the main domain is in
 reset, or has just left it, the ring node answers requests for the block
-with the status RETRY (section 8.3). The register that holds a completed
-access's response data and status is not cleared by the main reset, so a
-response that the ring side has already begun to take is never replaced by
-zeros. The 64-cycle minimum is longer than the ring side's acknowledge
+with the status RETRY (section 8.3). No request that reaches the node more
+than two ``ring_clk`` cycles after the start of cycle *r* + 4 is answered
+RETRY for the main reset. The register that holds a completed access's
+response data and status is not cleared by the main reset, so a response
+that the ring side has already begun to take is never replaced by zeros.
+The 64-cycle minimum is longer than the ring side's acknowledge
 latency (three ``ring_clk`` cycles), so a handshake that was in progress is
 settled before the main domain leaves reset.
 
@@ -93,12 +98,16 @@ node are lost. An access that the main side has already started completes
 there (a write takes effect), and its response is discarded. After the
 reset, the ring side starts no new access until the main side has ended the
 old handshake. A request that arrives meanwhile is answered with RETRY.
+With no old handshake open, a request from cycle *r* + 2 on is performed as
+usual.
 
 2.3 Both resets
 ---------------
 
 Both resets together clear both domains. They may overlap in any way, and
-each must meet its own minimum length.
+each must meet its own minimum length. The main domain works without
+``ring_clk``, and the ring side works once ``ring_clk`` runs and
+``ring_rst_n`` has been applied.
 
 3. Ports
 ========
@@ -445,10 +454,17 @@ Software starts an operation by writing ``BE_CMD`` with bit 31 set. The
 engine then sends the operation, with the data of ``BE_WDATA0`` to
 ``BE_WDATA3``, to every pipe selected by the pipe mask, and is busy until
 every selected pipe has responded. The read data of the lowest-numbered
-selected pipe is kept in ``BE_RDATA0`` to ``BE_RDATA3``. A command written
-while the engine is busy is ignored and sets the overrun flag. A command
-with an empty pipe mask does nothing. ``BE_RDATA0`` to ``BE_RDATA3`` are
-loaded by every operation, so a write leaves them zero.
+selected pipe is kept in ``BE_RDATA0`` to ``BE_RDATA3``. While the engine
+is busy, a write to ``BE_CMD`` changes no field, and one with bit 31 set
+also sets the overrun flag. ``BE_WDATA0`` to ``BE_WDATA3`` can be written
+while the engine is busy, and the operation in flight keeps the data that it
+started with. A command with an empty pipe mask starts no operation: its
+fields are stored, and the engine stays idle with ``BE_RDATA0`` to
+``BE_RDATA3`` unchanged. ``BE_RDATA0`` to ``BE_RDATA3`` are loaded by every
+operation, so a write leaves them zero.
+
+An operation reaches its pipes within 1 ``clk`` cycle of the ``BE_CMD``
+write, and busy falls within 2 ``clk`` cycles of the last pipe's response.
 
 7.2 Capture buffer
 ------------------
@@ -538,7 +554,8 @@ cycle *n* leaves on ``ring_out_*`` in cycle *n* + 1.
    57:56    status      response status: 0 OK, 1 RETRY, 2 ERROR; 0 in requests
    55:48    tag         chosen by the requester, returned in the response
    47:32    address     register address (section 8.4)
-   31:0     data        write data, or read data in a response
+   31:0     data        write data, or read data in a response; ignored in a
+                        read request
    =======  ==========  ========================================================
 
 A request with hop = 0 is for this block, and the node takes it. A request
@@ -555,7 +572,9 @@ RETRY answered at once leaves in the cycle that the request's own forwarding
 would have used. A completed access is answered only once its handshake with
 the main side has returned to idle, so the node takes a new access from the
 cycle in which the response leaves. That response then waits for the first
-output cycle that no forwarded flit or RETRY uses.
+output cycle that no forwarded flit or RETRY uses. At the rated clocks and
+with a free output, a taken request's response leaves within 9 ``ring_clk``
+cycles.
 
 8.3 Access and RETRY
 --------------------
@@ -583,7 +602,7 @@ with status OK.
 ----------------
 
 Registers are 32 bits wide and addressed by word. Reset values are zero
-unless stated.
+unless stated. Bits not listed read as zero, and writes to them are ignored.
 
 .. table:: Registers
 

@@ -13,14 +13,21 @@ proc repair_hold_missed {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
 
-# Settings of a loaded level. At a level with hardened partitions the
-# repair stops buffering nets over and into them against crosstalk, which
-# no sign-off limit asks for and which took 6,500 buffers on the top's
-# global routes.
+# Settings of a loaded level. At a level that places hardened partitions
+# (a non-empty partition list: the top) the repair stops buffering nets
+# over and into them against crosstalk, which no sign-off limit asks for
+# and which took 6,500 buffers on the top's global routes. A level
+# without partitions keeps the crosstalk cures. The setting is kept in
+# the database.
 proc layout_tool_settings {} {
-  if {[info exists ::partition_names]} {
+  if {[llength $::partition_names]} {
     set_signoff_parts -noise_cures 0
   }
+}
+
+# 1 if the loaded database keeps the router's crosstalk cures on
+proc crosstalk_cures_on {} {
+  return [expr {[string first "-noise_cures 0" [get_signoff_parts]] < 0}]
 }
 
 # Router's rule check of a routed database, without routing

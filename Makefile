@@ -229,7 +229,8 @@ checks: $(BUILD)/3_place.odb
 	@cat $(BUILD)/3_place_checks_func.rpt $(BUILD)/3_place_checks_shift.rpt
 
 # The checks must reject the bad constraints under tests/cases, with
-# every fault that the case names.
+# every fault that the case names, and settings that turn the crosstalk
+# cures off at the partition.
 checks-fail: $(BUILD)/3_place.odb
 	@for case in tests/cases/checks_*.sdc; do \
 	  if $(TOOL_ENV) CHECK_STAGE=3_place CHECK_MODE=func CHECK_SDC=$$case $(LAYOUT_TOOL) -no_init -no_splash \
@@ -239,6 +240,14 @@ checks-fail: $(BUILD)/3_place.odb
 	    grep -qF "FAIL  $$expected" $(BUILD)/3_place_checks_case.rpt \
 	      || { echo "checks missed '$$expected' in $$case"; exit 1; }; \
 	    echo "checks reject $$case: $$expected"; done || exit 1; done
+	@sed -f tests/cases/checks_cures_any_level.sed tools/layout_hooks.tcl > $(BUILD)/checks_hooks_case.tcl
+	@if $(TOOL_ENV) LAYOUT_HOOKS=$(BUILD)/checks_hooks_case.tcl CHECK_STAGE=3_place CHECK_MODE=func $(LAYOUT_TOOL) -no_init \
+	    -no_splash -threads $(THREADS) -exit flow/checks.tcl > $(BUILD)/checks_hooks_case.log 2>&1; then \
+	  echo "checks passed the settings of tests/cases/checks_cures_any_level.sed"; exit 1; fi
+	@expected=$$(sed -n 's/^# expect: //p' tests/cases/checks_cures_any_level.sed); \
+	  grep -qF "FAIL  $$expected" $(BUILD)/checks_hooks_case.log \
+	    || { echo "checks missed '$$expected' with tests/cases/checks_cures_any_level.sed"; exit 1; }; \
+	  echo "checks reject tests/cases/checks_cures_any_level.sed: $$expected"
 
 floorplan-check: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(BUILD)/3_place.def \
@@ -354,7 +363,8 @@ include scripts/handoff.mk
 # took 37 minutes at 8 jobs, with about 9 GB in its largest process, so
 # the tops run two at a time, beside the own checks. Each run's console
 # goes to build/signoff/NAME.txt. SIGNOFF_FLAGS passes options to every
-# run (--record after a change that moves the main figures).
+# run (--record after a change that moves the main figures). The hand-off
+# is collected last and held to the configurations just signed off.
 .PHONY: signoff
 signoff: layout
 	@$(MAKE) --no-print-directory partition-sources SOURCES_FILE=$(BUILD_ROOT)/tiv_pipe_sources.toml
@@ -383,4 +393,6 @@ signoff: layout
 	wait $$first || status=1; wait $$second || status=1; \
 	for level in tiv tiv_revb tiv_pipe_eco1 tiv_eco1 tiv_revb_eco1; do \
 	  echo "own checks $$level: $$(tail -1 $(BUILD_ROOT)/signoff/own-checks-$$level.txt)"; done; \
+	$(MAKE) --no-print-directory handoff handoff-check-fails > $(BUILD_ROOT)/signoff/handoff.txt 2>&1 || status=1; \
+	echo "hand-off: $$(grep -h 'faults in' $(BUILD_ROOT)/signoff/handoff.txt | tail -1)"; \
 	exit $$status

@@ -56,6 +56,22 @@ read_libraries
 read_db $stage_dir/$stage.odb
 source $platform/setRC.tcl
 
+# ----------------------------------------------------------------------
+# Router settings
+# ----------------------------------------------------------------------
+
+# A level without partitions keeps the crosstalk cures, both in the
+# database as the stage saved it and once the stages' settings are applied.
+if {![llength $partition_names]} {
+  if {![crosstalk_cures_on]} {
+    fault "settings: $stage was saved with the crosstalk cures off"
+  }
+  layout_tool_settings
+  if {![crosstalk_cures_on]} {
+    fault "settings: the stages' settings turn the crosstalk cures off"
+  }
+}
+
 if {[catch {read_sdc $constraints} message]} {
   fault "$mode: the constraints stop: $message"
 }

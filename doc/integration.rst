@@ -195,11 +195,22 @@ to the gates' test enables in shift, from the mean register clock arrival.
 7. Views and hand-off
 =====================
 
-``make handoff`` collects the views of both levels of both revisions under
-``build/handoff``, one folder a level: ``tiv_pipe`` and ``tiv`` for the base
-revision, ``tiv_pipe_revb`` and ``tiv_revb`` for revision B. The partition
-is the same in both revisions. Each folder holds the files below, named
-after the level's design (``tiv_pipe`` or ``tiv``), and a ``SHA256SUMS``.
+``make handoff`` collects the release's levels under ``build/handoff``,
+one folder for each sign-off configuration that it delivers. Every folder
+holds revision 1 of the fixed martian ranges (``INFO[23:16]`` reads 1).
+
+.. table:: Hand-off folders
+
+   ===================  ==========  =================================================
+   Folder               Design      Content
+   ===================  ==========  =================================================
+   ``tiv_pipe_eco1``    tiv_pipe    partition after the fixed-range ECO
+   ``tiv_eco1``         tiv         top of the base revision, with that partition
+   ``tiv_revb_eco1``    tiv         top of revision B, with that partition
+   ===================  ==========  =================================================
+
+Each folder holds the files below, named after its design, and a
+``SHA256SUMS``.
 
 .. table:: Hand-off files of a level
 
@@ -223,20 +234,18 @@ after the level's design (``tiv_pipe`` or ``tiv``), and a ``SHA256SUMS``.
    ``NAME.odb``, ``NAME.def``              routed database and its DEF
    ======================================  ===============================================
 
-The make targets below rebuild the views. The base revision's come from
-its flow, and revision B's from the ECO's final database, which must be
-built first.
+The fixed-range ECO changes the partition on metal alone, so the tops'
+databases, DEFs, netlists and parasitics are those of the base revision
+and of revision B. Their GDS is merged again with the changed partition,
+and their timing models are written again from the changed partition's
+models. The partition's abstract is equal to the base's.
 
-.. table:: Make targets of the views
-
-   ==============================  ===============================================
-   Target                          Views
-   ==============================  ===============================================
-   ``make views LEVEL=tiv_pipe``   partition, base and revision B
-   ``make views LEVEL=tiv``        top, base revision
-   ``make revision-views``         top, revision B
-   ``make handoff``                all of the above, then the hand-off folders
-   ==============================  ===============================================
+``make handoff`` builds both levels, revision B and the fixed-range ECO,
+writes the tops' views, collects the folders and runs ``make
+handoff-check``. The check fails unless every folder's GDS and DEF are
+the files that its sign-off configuration reads, each top's partition is
+the hand-off's partition folder and the partition sign-off that the top
+reads, and every configuration is built at revision 1.
 
 Each corner's timing model is written in a session of its own, from the
 routed database and its SPEF. With several corners loaded in one session,
@@ -251,15 +260,6 @@ it tighter.
 The constraints place the port delays with a procedure of the sign-off
 command (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), which must be
 at hand wherever they are read.
-
-The fixed-range ECO (``make eco1``) writes the changed partition's files to
-``build/tiv_pipe_eco1``: database, DEF, netlist, SPEF, GDS and the three
-timing views, with an abstract equal to the base's, and the tops' GDS
-merged again with that partition to ``build/tiv_eco1`` and
-``build/tiv_revb_eco1``. The tops' own views do not change. The ECO's
-configurations pass sign-off, but its own check of the views does not:
-the partition clock pin's tree latency moves by up to 2.36 ps against
-the plan's 0.8 ps, so the hand-off does not collect these files yet.
 
 8. Spare cells
 ==============

@@ -24,6 +24,15 @@ if {[info exists ::env(CORNER)]} {
 set build_root   [file dirname $stage_dir]
 set corner_names {SS slow TT typical FF fast}
 
+# A partition's views are those of its build beside the level's, unless
+# PARTITION_VIEWS names another build's (the tops' views of the hand-off).
+proc partition_views {name} {
+  if {[info exists ::env(PARTITION_VIEWS)]} {
+    return $::env(PARTITION_VIEWS)
+  }
+  return $::build_root/$name/views
+}
+
 proc library_files {corner} {
   global nldm build_root
   set files {}
@@ -36,7 +45,7 @@ proc library_files {corner} {
   }
   lappend files $nldm/fakeram_256x128.lib
   foreach name $::partition_names {
-    lappend files $build_root/$name/views/${name}_[dict get $::corner_names $corner].lib
+    lappend files [partition_views $name]/${name}_[dict get $::corner_names $corner].lib
   }
   return $files
 }
@@ -66,7 +75,7 @@ proc read_physical {} {
   }
   read_lef $platform/lef/fakeram_256x128.lef
   foreach name $::partition_names {
-    read_lef $::build_root/$name/views/$name.lef
+    read_lef [partition_views $name]/$name.lef
   }
 }
 

@@ -12,12 +12,19 @@ set clock_tree_built    1
 source flow/common.tcl
 load_stage 6_final
 
+# VIEW_DIR takes the views of a top that is timed with another build of
+# its partition.
+set view_dir $stage_dir/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
+
 set names {SS slow TT typical FF fast}
-file mkdir $stage_dir/views
+file mkdir $view_dir
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $stage_dir/views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }
 
 read_spef $stage_dir/6_final.spef
 set view ${level}_[dict get $names $corner]
-write_timing_model -library_name $view $stage_dir/views/$view.lib
+write_timing_model -library_name $view $view_dir/$view.lib

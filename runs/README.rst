@@ -106,6 +106,16 @@ is beside this file.
    T25      tiv       release 1.2 build of 6459c21            GDS      +48.9       0       +8.1      4 e    0       as T24
    B9       tiv       release 1.2 build, revision B on T25    GDS      +27.6       0       +6.8      n/a    0       as B8
    E24      tiv_pipe  release 1.2 build, ECO on P21           GDS      +7.1        0       +7.8      n/a    0       as E23
+   P22      tiv_pipe  crosstalk cures on                      GDS      +6.6        0       +7.8      9 e    0       29,940, as P23
+   P23      tiv_pipe  P22 with the cures off, on 3b1156f      GDS      +6.6        0       +7.8      9 e    0       29,940
+   T26      tiv       views of P22                            GDS      +48.9       0       +8.1      4 e    0       as T25
+   B10      tiv       revision B on T26                       GDS      +27.6       0       +6.8      n/a    0       as B9
+   E25      tiv_pipe  ECO on P22, cures on                    GDS      +7.1        0       +7.8      n/a    0       as E26
+   E26      tiv_pipe  ECO on P23, cures off                   GDS      +7.1        0       +7.8      n/a    0       latency 0.22 ps
+   P24      tiv_pipe  release 1.3 build of edabbd0            GDS      +6.6        0       +7.8      9 e    0       as P22
+   T27      tiv       release 1.3 build of edabbd0            GDS      +48.9       0       +8.1      4 e    0       as T26
+   B11      tiv       release 1.3 build, revision B on T27    GDS      +27.6       0       +6.8      n/a    0       as B10
+   E27      tiv_pipe  release 1.3 build, ECO on P24           GDS      +7.1        0       +7.8      n/a    0       as E25
    =======  ========  ======================================  =======  ==========  ======  ========  =====  ======  ========================
 
 2. Records
@@ -140,6 +150,11 @@ between T20 and T21, with the repeat builds D1 to D3 (section 4; each
 level's WNS here is the top's at global route). ``release-1-2.rst`` records the clean build of
 release 1.2 (runs P21, T25, B9 and E24, commit 6459c21) and its sign-off,
 with the verdict lines in ``release-1-2-signoff.txt``.
+``release-1-3.rst`` records the partition with and without the router's
+crosstalk cures (P22, P23, E25, E26), the hand-off of the ECO's levels
+on T26 and B10, and the clean build of release 1.3 (runs P24, T27, B11
+and E27, commit edabbd0) and its sign-off, with the verdict lines in
+``release-1-3-signoff.txt``.
 Runs P2, P3, T2 and T3 are described in their commit messages and below.
 
 P2 and P3. With 16 IPv4 and 4 IPv6 prefixes the partition placed 25,403

@@ -15,30 +15,30 @@ routed partition as a metal-only ECO. Release 1.2 times scan shift at
 every register in any timer: the shift constraints hold the scan flops'
 enables rather than the `scan_en` port, and the own checks count, in each
 mode, the registers that get a rising clock edge and the scan inputs that
-are timed.
+are timed. Release 1.3 keeps the router's crosstalk cures in the
+partition, which changes no cell or wire there, and hands off the
+partition after the fixed-range ECO with both tops merged with it.
 
 ![Routed top level with its four partitions](doc/images/tiv_routed.png)
 
 ## Releases
 
 Each release is built from its commit by one `make signoff` from a clean
-checkout. Releases 1.0 and 1.1 stay buildable from their own commits.
+checkout. Earlier releases stay buildable from their own commits.
 
 | Release | Commit | What changed | Runs | Sign-off |
 |---|---|---|---|---|
 | 1.0 | d43193e | base and revision B | P15, T18, B1 | SIGNOFF PASS at `tiv_pipe`, `tiv`, `tiv_pipe_revb`, `tiv_revb`, and `--release` on each |
 | 1.1 | 9c3c69d | spare cells and decap in both levels, minimum input budgets of the partition, the partition's own testbench, revision 1 of the fixed ranges as a metal ECO of the partition (`tiv_pipe_eco1`, `tiv_eco1`, `tiv_revb_eco1`) | P19, T23, B7, E22 | SIGNOFF PASS on all seven configurations with every own check, and `--release` on each |
 | 1.2 | 6459c21 | shift constraints under which every register gets a rising shift clock, clock edge counts in the own checks, the flow's shift report, the partition's views among every top stage's inputs | P21, T25, B9, E24 | SIGNOFF PASS on all seven configurations, each run with `--release`, with every own check |
+| 1.3 | edabbd0 | the partition's stages keep the router's crosstalk cures (the top alone turns them off), the hand-off delivers revision 1 of the fixed ranges (`tiv_pipe_eco1`, `tiv_eco1`, `tiv_revb_eco1`) and is held to their sign-off by its own check | P24, T27, B11, E27 | SIGNOFF PASS on all seven configurations, each run with `--release`, with every own check and the hand-off check |
 
 ## Status
 
-Release 1.2 is built from 6459c21. One `make signoff
-SIGNOFF_FLAGS=--release` ran from a clean checkout of 6459c21 (runs P21,
-T25, B9 and E24, 2 h 27 min), so each sign-off run, with its own
-folder, was a release run. The layouts are byte for byte those of
-release 1.1 (P19, T23, B7, E22), since the flow reads only the functional
-constraints; the shift constraints and the checks changed. These are the
-verdicts.
+Release 1.3 is built from edabbd0. One `make signoff
+SIGNOFF_FLAGS=--release` ran from a clean checkout of edabbd0 (runs P24,
+T27, B11 and E27, 2 h 16 min), so each sign-off run, with its own folder,
+was a release run. These are the verdicts.
 
 | Configuration | Verdict |
 |---|---|
@@ -50,10 +50,28 @@ verdicts.
 | `tiv_revb` | SIGNOFF PASS (30 checks, release, frozen among them) |
 | `tiv_revb_eco1` | SIGNOFF PASS (30 checks, release, frozen among them) |
 
-Every own check passes on the five levels (48 in all), and `make signoff`
-ends without error. The verdict lines are in
-`runs/release-1-2-signoff.txt`, and the build in the run record
-"Release 1.2 build".
+Every own check passes on the five levels (48 in all), the hand-off
+check passes on the three folders and rejects both of its bad cases, and
+`make signoff` ends without error. The verdict lines are in
+`runs/release-1-3-signoff.txt`, and the build in the run record
+"Release 1.3 build".
+
+The partition keeps the router's crosstalk cures, and only the top, which
+places the partitions, turns them off, because there they buffered nets
+into and over the hardened partitions (`tools/README.rst`). The
+partition's stages had run with the cures off too. With them on, the
+partition's databases and views, and the fixed-range ECO on it, are equal
+byte for byte to a build with them off (P22 and P23, E25 and E26, run
+record "Release 1.3 build", section 1), so the sign-off figures of
+release 1.3 equal those of release 1.2. The flow checks that CI runs fail
+where the partition's placed database or its stages' settings turn the
+cures off.
+
+`make handoff` now delivers the logic of the release: the partition after
+the fixed-range ECO (revision 1, `INFO[23:16]` = 1) and both tops merged
+with it, each with its views and `SHA256SUMS`. Its check holds every
+folder to the files that its sign-off configuration reads. Hand-offs of
+releases 1.1 and 1.2 held the revision-0 partition.
 
 Scan shift is now timed at every register in any timer. Release 1.1 held
 `scan_en` at 1 at its port in shift, which also held the clock gates'
@@ -75,11 +93,8 @@ builds of both levels side by side (D1 to D3, from e0e3487) and the
 clean builds of 1.1 and 1.2 (T23, T25) gave the same databases byte for
 byte through global route.
 
-Closed since release 1.1: shift timing at every register (above), the
-repeatability of the top, revision B's picture (the moved lane and its
-drivers now drawn without the supply straps), the decap capacitance
-measured on the release build, and, after the release build, CI time
-(11 min 15 s side by side, against 28 min 24 s).
+Closed since release 1.2: the partition's crosstalk cures and the
+hand-off's revision of the fixed ranges (above).
 
 Open items are listed below.
 
@@ -103,7 +118,9 @@ Open items are listed below.
 
 ## Results
 
-Each figure names its run and the commit that builds it (release 1.2:
+Each figure names its run and the commit that builds it (release 1.3:
+edabbd0, runs P24, T27, B11 and E27, whose sign-off figures equal release
+1.2's; release 1.2:
 6459c21, runs P21, T25, B9 and E24; release 1.1: 9c3c69d, runs P19, T23,
 B7 and E22, and 7d7b3ee, runs P18, T22, B6 and E13; release 1.0:
 d43193e, runs P15, T18 and B1). The layouts of P21, T25, B9 and E24 are
@@ -112,7 +129,7 @@ those of P18, T22 and B6, so the layout's figures of those runs hold for
 both releases. Figures after routing are sign-off's unless marked as the
 project's own checks (own) or the flow's.
 
-| Target | Limit | Releases 1.2 and 1.1 | Release 1.0 |
+| Target | Limit | Releases 1.3, 1.2 and 1.1 | Release 1.0 |
 |---|---|---|---|
 | Block cells as placed (taps and fill aside) | about 118,000 (specification); about 145,000 (corrected plan) | 151,938: 4 x 26,554 and 45,722, of which 4 x 1,188 and 2,234 spares (P18, T22) | 144,749 |
 | Cells routed | none set | 29,940 partition, 47,602 top (P18, T22) | 27,034 and 45,305 |
@@ -166,7 +183,8 @@ input budgets against the top). `make eco1` also compares the ECO's
 clock nets and views with the base's and times the changed paths, and
 `make eco1-picture` draws the partition with its spares and
 `make eco-picture` revision B's east end. `make handoff`
-collects the views of both revisions under `build/handoff`.
+collects the release's levels under `build/handoff` and holds them to
+their sign-off configurations (`make handoff-check`).
 
 ![Partition after the fixed-range ECO: spare clusters, and the spares that the ECO took](doc/images/tiv_pipe_eco1_spares.png)
 

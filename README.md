@@ -169,8 +169,8 @@ design, testbench, coverage and mutant checks of both levels at both
 revisions of the fixed ranges (`tiv_pipe`, `tiv`, `tiv_pipe_eco1`,
 `tiv_eco1`). The flow and the four sign-off runs go side by side with
 fixed job counts (14 cores in all), each console in `build/ci`. A clean
-run of commit 631886d with an empty HOME took 11 min 15 s on an
-otherwise idle machine, and an earlier one 15 min 17 s beside other jobs.
+run of commit 8a8899f with an empty HOME took 12 min 42 s on an otherwise
+idle machine.
 
 `make signoff` rebuilds both levels to GDS, makes revision B
 (`make eco`) and the fixed-range ECO (`make eco1`), runs the full sign-off

@@ -31,7 +31,8 @@ cures off or when the stages' settings turn them off. On the placed
 partition of 3b1156f the check reports both faults. Its bad case, a copy
 of the hooks with the old test, is rejected with the second.
 
-The partition was laid out again with the cures on (P22), and with the
+The partition was laid out again with the cures on (P22, the flow of
+edabbd0), and with the
 same flow on 3b1156f with the cures off (P23), both at four threads, side
 by side with nothing else changed. The global-route, repaired and final
 DEFs and the partition's four views are equal byte for byte, and the

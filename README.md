@@ -61,7 +61,7 @@ places the partitions, turns them off, because there they buffered nets
 into and over the hardened partitions (`tools/README.rst`). The
 partition's stages had run with the cures off too. With them on, the
 partition's databases and views, and the fixed-range ECO on it, are equal
-byte for byte to a build with them off (P22 and P23, E25 and E26, run
+byte for byte to a build with them off (P22 and E25 on edabbd0, P23 and E26 on 3b1156f, run
 record "Release 1.3 build", section 1), so the sign-off figures of
 release 1.3 equal those of release 1.2. The flow checks that CI runs fail
 where the partition's placed database or its stages' settings turn the

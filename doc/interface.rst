@@ -574,7 +574,9 @@ the main side has returned to idle, so the node takes a new access from the
 cycle in which the response leaves. That response then waits for the first
 output cycle that no forwarded flit or RETRY uses. At the rated clocks and
 with a free output, a taken request's response leaves within 9 ``ring_clk``
-cycles.
+cycles, unless a main reset meets the access. A request that is still
+pending on the main side when the main reset ends is answered within 7
+``ring_clk`` cycles of the start of cycle *r* + 4 (section 2.1).
 
 8.3 Access and RETRY
 --------------------

@@ -86,10 +86,10 @@ and the test or run that covers it.
      - The main side answers RETRY to a request that is already pending when its reset ends.
      - Bench: main reset in each cycle of a ring handshake.
    * - 12
-     - A main reset during the acknowledge of a ring read returns cleared data with status OK.
+     - A main reset during the acknowledge of a ring read returns cleared data with status OK. Likewise, a ring reset that changes the held request while the main side can still take it performs a write that was presented during the reset.
      - serious
-     - The response data and status registers are not cleared by the main reset and are held until the request falls. The minimum main reset of 64 cycles outlasts the ring side's acknowledge latency.
-     - Bench: main reset during the acknowledge of a ring read.
+     - The response data and status registers are neither cleared nor loaded during the main reset, and change only as the acknowledge rises. The request's address, data and write flag are not loaded during the ring reset, and change only as the request rises. Each is thus held while the other side can take it. The minimum main reset of 64 cycles outlasts the ring side's acknowledge latency.
+     - Bench: main reset in each ``clk`` cycle of a ring read from the node's take to its response, which must end OK with the old data or in a RETRY that leaves after the reset has ended; every RETRY for a main reset that does not leave at once is held to the same rule. With ``clk`` at 10 ns, ring resets in each of six ring cycles into a read and into the write after it, with writes presented throughout the second reset, none of which may take effect.
    * - 13
      - By the plan's own track density the M6 buses do not fit over pipe 3 (about 1,270 usable tracks below the band against 1,330 wires).
      - serious

@@ -111,12 +111,13 @@ module tiv_ring_node
   // Held access
   // --------------------------------------------------------------------------
 
-  // Address, write flag and data stay put from acceptance until the next
-  // acceptance, so they are stable whenever the request is high.
+  // Address, write flag and data are not loaded during the ring reset, so
+  // they change only as the request rises and are stable whenever the main
+  // side can take them.
   logic [7:0] held_tag;
 
   always_ff @(posedge ring_clk) begin
-    if (accept) begin
+    if (accept & ~reset) begin
       held_tag        <= in_tag;
       request_write   <= in_kind == FLIT_WRITE;
       request_address <= in_address;

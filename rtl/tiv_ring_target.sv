@@ -108,17 +108,19 @@ module tiv_ring_target
     end
   end
 
-  // Status and data are not reset, so a response that the ring side is
-  // taking is never replaced by zeros. They change only as the acknowledge
-  // rises.
+  // Status and data are neither reset nor loaded during the main reset.
+  // They change only as the acknowledge rises, so a response that the ring
+  // side is taking is never replaced.
   always_ff @(posedge clk) begin
-    if (answer) begin
-      response_status <= returned_error ? STATUS_ERROR : STATUS_OK;
-      response_data   <= (access_write | returned_error) ? 32'd0 : returned_data;
-    end
-    else if (refuse) begin
-      response_status <= STATUS_RETRY;
-      response_data   <= 32'd0;
+    if (!reset_local) begin
+      if (answer) begin
+        response_status <= returned_error ? STATUS_ERROR : STATUS_OK;
+        response_data   <= (access_write | returned_error) ? 32'd0 : returned_data;
+      end
+      else if (refuse) begin
+        response_status <= STATUS_RETRY;
+        response_data   <= 32'd0;
+      end
     end
   end
 

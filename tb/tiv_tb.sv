@@ -121,8 +121,11 @@ module tiv_tb;
     result_t result;
   } expect_t;
 
+  // fall: rst_n falls; ended: the fourth clk edge after rst_n rises, where
+  // the main domain leaves reset; over: the ring side has seen it end
   typedef struct {
     realtime fall;
+    realtime ended;
     realtime over;
   } reset_window_t;
 
@@ -268,6 +271,16 @@ module tiv_tb;
   function automatic bit main_reset_affects(request_t request, realtime now);
     foreach (main_resets[i])
       if (main_resets[i].fall <= now && main_resets[i].over >= request.time_sent)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A taken request is refused by the main side only once a main reset has
+  // ended (interface specification, section 8.3), so its RETRY leaves after
+  // that.
+  function automatic bit main_reset_ended_since(request_t request, realtime left);
+    foreach (main_resets[i])
+      if (main_resets[i].ended >= request.time_sent && main_resets[i].ended <= left)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -944,7 +957,7 @@ module tiv_tb;
     in_main_reset = 1'b1;
     reset_fall    = cycle;
     reset_count++;
-    main_resets.push_back('{fall: $realtime, over: 1.0e18});
+    main_resets.push_back('{fall: $realtime, ended: 1.0e18, over: 1.0e18});
     for (int p = 0; p < 4; p++) begin
       expect_t kept [$];
       for (int i = 0; i < expected[p].size(); i++)
@@ -962,7 +975,8 @@ module tiv_tb;
   function automatic void main_reset_rise();
     in_main_reset = 1'b0;
     reset_rise    = cycle;
-    main_resets[$].over = main_over_time();
+    main_resets[$].ended = $realtime + 4.0 * clk_period;
+    main_resets[$].over  = main_over_time();
     capture.reset(reset_rise);
     timestamp_known = 1'b0;
     for (int s = 0; s < 32; s++)
@@ -1325,8 +1339,12 @@ module tiv_tb;
     access      = register_access(requests[id].flit[47:32]);
     allow_ok    = access != UNMAPPED;
     allow_error = access == UNMAPPED;
+    // A RETRY for a main reset leaves at once, or after the reset has ended;
+    // the flit left at the ring edge half a cycle before this sample.
     allow_retry = (requests[id].retry_allowed && ring_cycle == requests[id].ring_sent + 1) ||
-                  main_reset_affects(requests[id], $realtime);
+                  (main_reset_affects(requests[id], $realtime) &&
+                   (ring_cycle == requests[id].ring_sent + 1 ||
+                    main_reset_ended_since(requests[id], $realtime - 0.5 * ring_period)));
     if (!((flit[57:56] === STATUS_OK && allow_ok) ||
           (flit[57:56] === STATUS_ERROR && allow_error) ||
           (flit[57:56] === STATUS_RETRY && allow_retry)))
@@ -1416,7 +1434,7 @@ module tiv_tb;
     for (int s = 0; s < 32; s++)
       for (int p = 0; p < 4; p++)
         offer_valid[s][p] = 1'b0;
-    main_resets.push_back('{fall: 0.0, over: 1.0e18});
+    main_resets.push_back('{fall: 0.0, ended: 1.0e18, over: 1.0e18});
 
     // Power-up: both resets low, released independently
     wait (!in_ring_reset);

@@ -1335,6 +1335,34 @@
           after_main_reset();
         end
 
+      // A reset in each clk cycle of a read, from the node's take to the
+      // response: the read ends OK with the old value, or RETRY after the
+      // reset has ended (checked as the response leaves).
+      lanes(4'hF, MODE_IDLE);
+      ring_background = 0;
+      for (int d = 0; d <= int'($ceil((length + 1) * ring_period / clk_period)); d++) begin
+        old_value = rng.next()[31:0] | 32'h1;
+        reg_write(ADDR_SCRATCH, old_value);
+        wait_ring(1 + rng.below(2));
+        resets = reset_count;
+        ring_send(1'b0, ADDR_SCRATCH, '0, id);
+        while (!requests[id].sent)
+          @(negedge ring_clk);
+        @(posedge ring_clk);
+        for (int i = 0; i < d; i++)
+          @(posedge clk);
+        main_reset_start(64 + ((d % 4 == 0) ? 0 : rng.below(40)));
+        ring_wait(id);
+        checks++;
+        if (!(requests[id].status == STATUS_OK && requests[id].data == old_value) &&
+            requests[id].status != STATUS_RETRY)
+          fail($sformatf("read with a main reset %0d clk cycles after its take: status %0d data %h, expected OK with %h or RETRY",
+                         d, requests[id].status, requests[id].data, old_value));
+        while (reset_count == resets || in_main_reset || reset_request)
+          @(negedge clk);
+        after_main_reset();
+      end
+
       // A main reset while a broadcast binding write waits in two pipes
       wait_clearing();
       lanes(4'hF, MODE_FULL, PROFILE_MIXED);
@@ -1434,6 +1462,9 @@
       end
       reg_check(ADDR_SCRATCH);
       ring_background = 0;
+
+      ring_resets_slow_clock();
+      reg_check(ADDR_SCRATCH);
     endtask
 
     static task test_reset_both();
@@ -1478,6 +1509,82 @@
       config_write(4'hF, CONFIG_CONTROL, 128'd1, 1'b1);
       wait_cycles(50);
       ring_background = 0;
+    endtask
+
+    // With clk at 10 ns, below its rated frequency, a ring reset each ring
+    // cycle into a read, then another each ring cycle into the write sent
+    // after it, with SCRATCH writes presented in every cycle of the second
+    // reset that the node discards (interface specification, section 2.2).
+    // None of them may take effect; the cut write may. The clock changes at
+    // its rising edges, and returns to its rated period at the end.
+    static task ring_resets_slow_clock();
+      real       rated = clk_period;
+      int        length;
+      int        id;
+      int        cut;
+      int        probe;
+      int        dead [$];
+      bit [31:0] old_value;
+      bit [31:0] cut_value;
+      bit [31:0] dead_value;
+      bit [31:0] value;
+      lanes(4'hF, MODE_IDLE);
+      ring_background = 0;
+      @(posedge clk);
+      clk_period = 10.0;
+      length     = int'($ceil(4.0 * clk_period / ring_period)) + 1;
+      for (int j = 0; j < 6; j++)
+        for (int m = 0; m < 6; m++) begin
+          old_value  = rng.next()[31:0] | 32'h1;
+          cut_value  = rng.next()[31:0] | 32'h2;
+          dead_value = rng.next()[31:0] | 32'h4;
+          reg_write(ADDR_SCRATCH, old_value);
+          wait_ring(2);
+          ring_send(1'b0, ADDR_SCRATCH, '0, id);
+          while (!requests[id].sent)
+            @(negedge ring_clk);
+          for (int i = 0; i < j; i++)
+            @(negedge ring_clk);
+          ring_reset(length);
+          @(negedge ring_clk);
+          ring_send(1'b1, ADDR_SCRATCH, cut_value, cut);
+          while (!requests[cut].sent)
+            @(negedge ring_clk);
+          for (int i = 0; i < m; i++)
+            @(negedge ring_clk);
+          ring_reset_request_length = length;
+          ring_reset_request        = 1'b1;
+          while (!in_ring_reset)
+            @(negedge ring_clk);
+          @(negedge ring_clk);
+          dead.delete();
+          for (int i = 0; i < length - 1; i++) begin
+            int x;
+            ring_send(1'b1, ADDR_SCRATCH, dead_value, x);
+            dead.push_back(x);
+          end
+          while (in_ring_reset)
+            @(negedge ring_clk);
+          wait_ring(4);
+          foreach (dead[i]) begin
+            checks++;
+            if (requests[dead[i]].status != 2'(STATUS_DISCARDED))
+              fail("bench: a write meant for the ring reset was presented outside it");
+          end
+          ring_access(1'b0, ADDR_SCRATCH, '0, probe);
+          value = requests[probe].data;
+          checks++;
+          if (requests[probe].status != STATUS_OK)
+            fail($sformatf("SCRATCH read after the ring resets: status %0d", requests[probe].status));
+          else if (value != old_value && value != cut_value)
+            fail($sformatf("SCRATCH %h after ring resets %0d and %0d ring cycles into a read and a write, expected %h or %h%s",
+                           value, j, m, old_value, cut_value,
+                           value == dead_value ? " (a write presented during the reset took effect)" : ""));
+          regs.scratch = value;
+          wait_cycles(20);
+        end
+      @(posedge clk);
+      clk_period = rated;
     endtask
 
     // ------------------------------------------------------------------------

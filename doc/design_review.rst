@@ -229,14 +229,14 @@ passes on its layouts.
 3. Surviving mutants
 ====================
 
-Five mutants of sign-off's mutants check survive every test, and no test
+Six mutants of sign-off's mutants check survive every test, and no test
 written from the specification can kill them, because each changes nothing
 that a port, a register read or a capture record can show. They are listed
 below with the argument. The mutants check passes with them, so they are
 not on the pending list. Each argument was
 checked in a scratch simulation, which is not kept in the repository: the
-mutant ran beside the unmutated RTL on every bench test, and no output port
-differed in any cycle.
+mutant ran on every bench test, beside the unmutated RTL or on the same
+stimulus as it, and no output port differed in any cycle.
 
 .. list-table:: Mutants that no legal stimulus can show
    :header-rows: 1
@@ -258,6 +258,10 @@ differed in any cycle.
      - A capture register's ``reset_local`` stuck at 0
      - The register then passes pipe 1's ``cap_valid`` one cycle late in the first cycle of a reset, when the drop capture and the binding engine are already held in reset.
      - A main reset of one cycle. The interface requires at least 64 cycles. A pulse of one cycle in a scratch test changed ``CAP_OFFERED1`` and ``LOSS_1_4`` by one; pulses of 2, 3 and 64 cycles changed nothing.
+   * - ``tiv`` 107
+     - The ring node's held response data loaded in every ``ring_clk`` cycle but the one in which the node takes the response
+     - The main side's response register changes only as the acknowledge rises, and the next rise needs a new request, which the node raises only after the response has left. The copy therefore loads the same value in the two cycles of the acknowledge synchronizer before the take, and keeps it until the response leaves.
+     - None at the ports. The mutant only samples the register in more cycles.
    * - ``tiv_pipe`` 107
      - The maintenance ``read_return`` stuck at 0, which reloads the held operation code from the bus when the read result is taken
      - The binding engine holds the shared maintenance wires until every selected pipe has responded (section 9 of the interface), so the reloaded code equals the held one.

@@ -92,15 +92,15 @@ and from there to every register and memory, within 595 ps of insertion and
 and is the same in both revisions. The measured figures of the base
 revision are given below.
 
-.. table:: Main clock insertion from the ``clk`` port (release 1.0, run T18)
+.. table:: Main clock insertion from the ``clk`` port (release 1.4, run T30)
 
    ===============================  ========  ========  ========
    Item                             SS (ps)   FF (ps)   Limit
    ===============================  ========  ========  ========
-   Latest register or memory        475.5     323.8     595
-   Skew over every sink             38.1      27.1      100
-   Top to a partition's ``clk``     257.3     178.2     300
-   Spread over partition pins       5.8       2.9       20
+   Latest register or memory        462.0     325.4     595
+   Skew over every sink             43.9      39.7      100
+   Top to a partition's ``clk``     256.2     184.1     300
+   Spread over partition pins       13.5      16.4      20
    ===============================  ========  ========  ========
 
 The port budgets count from the mean clock arrival at the block's registers,
@@ -143,7 +143,7 @@ straps, and M1 to M7 are the block's. Static IR drop is at most 3% per rail
 within the block, counting 3 mW for each of its 19 memories. Because the
 drops of the levels add, the 3% is divided between them as below.
 
-.. table:: IR drop per level (release 1.1, runs P18 and T22)
+.. table:: IR drop per level (release 1.4, runs P27 and T30)
 
    ============  ==========  ==========
    Level         Share       Measured

@@ -116,6 +116,17 @@ is beside this file.
    T27      tiv       release 1.3 build of edabbd0            GDS      +48.9       0       +8.1      4 e    0       as T26
    B11      tiv       release 1.3 build, revision B on T27    GDS      +27.6       0       +6.8      n/a    0       as B10
    E27      tiv_pipe  release 1.3 build, ECO on P24           GDS      +7.1        0       +7.8      n/a    0       as E25
+   P25      tiv_pipe  build of aa0f321, stopped in the ECO    GDS      n/a         n/a     n/a       n/a    n/a     reports not read
+   T28      tiv       ring crossing mended, aa0f321           GDS      +23.1       0       +8.1      n/a    n/a     105,200 instances
+   B12      tiv       revision B on T28                       GDS      +22.1       0       +7.8      n/a    n/a     344 resized, 2 guides
+   P26      tiv_pipe  clean build of d9bd9ba, stopped         GDS      +6.6        0       +7.8      9 e    0       as P24, byte for byte
+   T29      tiv       clean build of d9bd9ba, stopped         GDS      +23.1       0       +8.1      2 e    0       47,123
+   B13      tiv       revision B on T29                       GDS      +22.1       0       +7.8      n/a    0       as B12
+   E28      tiv_pipe  ECO on P26                              GDS      +7.1        0       +7.8      n/a    0       as E27, byte for byte
+   P27      tiv_pipe  release 1.4 build of d200036            GDS      +6.6        0       +7.8      9 e    0       as P24, byte for byte
+   T30      tiv       release 1.4 build of d200036            GDS      +23.1       0       +8.1      2 e    0       as T29, byte for byte
+   B14      tiv       release 1.4 build, revision B on T30    GDS      +22.1       0       +7.8      n/a    0       as B13, byte for byte
+   E29      tiv_pipe  release 1.4 build, ECO on P27           GDS      +7.1        0       +7.8      n/a    0       as E27, byte for byte
    =======  ========  ======================================  =======  ==========  ======  ========  =====  ======  ========================
 
 2. Records
@@ -155,6 +166,11 @@ crosstalk cures (P22, P23, E25, E26), the hand-off of the ECO's levels
 on T26 and B10, and the clean build of release 1.3 (runs P24, T27, B11
 and E27, commit edabbd0) and its sign-off, with the verdict lines in
 ``release-1-3-signoff.txt``.
+``release-1-4.rst`` records the top laid out again with the ring
+crossing's mend (P25 to P27, T28 to T30, B12 to B14, E28 and E29), the
+sign-off figures written again from the build of d9bd9ba, and the clean
+build of release 1.4 (runs P27, T30, B14 and E29, commit d200036) and
+its sign-off, with the verdict lines in ``release-1-4-signoff.txt``.
 Runs P2, P3, T2 and T3 are described in their commit messages and below.
 
 P2 and P3. With 16 IPv4 and 4 IPv6 prefixes the partition placed 25,403

@@ -18,6 +18,9 @@ mode, the registers that get a rising clock edge and the scan inputs that
 are timed. Release 1.3 keeps the router's crosstalk cures in the
 partition, which changes no cell or wire there, and hands off the
 partition after the fixed-range ECO with both tops merged with it.
+Release 1.4 mends the register ring's clock crossing, so that no reset
+changes a held register that the other side can take, and lays the top
+out again.
 
 ![Routed top level with its four partitions](doc/images/tiv_routed.png)
 
@@ -32,12 +35,13 @@ checkout. Earlier releases stay buildable from their own commits.
 | 1.1 | 9c3c69d | spare cells and decap in both levels, minimum input budgets of the partition, the partition's own testbench, revision 1 of the fixed ranges as a metal ECO of the partition (`tiv_pipe_eco1`, `tiv_eco1`, `tiv_revb_eco1`) | P19, T23, B7, E22 | SIGNOFF PASS on all seven configurations with every own check, and `--release` on each |
 | 1.2 | 6459c21 | shift constraints under which every register gets a rising shift clock, clock edge counts in the own checks, the flow's shift report, the partition's views among every top stage's inputs | P21, T25, B9, E24 | SIGNOFF PASS on all seven configurations, each run with `--release`, with every own check |
 | 1.3 | edabbd0 | the partition's stages keep the router's crosstalk cures (the top alone turns them off), the hand-off delivers revision 1 of the fixed ranges (`tiv_pipe_eco1`, `tiv_eco1`, `tiv_revb_eco1`) and is held to their sign-off by its own check | P24, T27, B11, E27 | SIGNOFF PASS on all seven configurations, each run with `--release`, with every own check and the hand-off check |
+| 1.4 | d200036 | the ring crossing's response and request registers are not loaded during their domain's reset, the bench's reset tests hold the crossing to it, the top and revision B are laid out again, and the sign-off record is written again | P27, T30, B14, E29 | SIGNOFF PASS on all seven configurations, each run with `--release`, with every own check and the hand-off check |
 
 ## Status
 
-Release 1.3 is built from edabbd0. One `make signoff
-SIGNOFF_FLAGS=--release` ran from a clean checkout of edabbd0 (runs P24,
-T27, B11 and E27, 2 h 16 min), so each sign-off run, with its own folder,
+Release 1.4 is built from d200036. One `make signoff
+SIGNOFF_FLAGS=--release` ran from a clean checkout of d200036 (runs P27,
+T30, B14 and E29, 2 h 31 min), so each sign-off run, with its own folder,
 was a release run. These are the verdicts.
 
 | Configuration | Verdict |
@@ -53,8 +57,26 @@ was a release run. These are the verdicts.
 Every own check passes on the five levels (48 in all), the hand-off
 check passes on the three folders and rejects both of its bad cases, and
 `make signoff` ends without error. The verdict lines are in
-`runs/release-1-3-signoff.txt`, and the build in the run record
-"Release 1.3 build".
+`runs/release-1-4-signoff.txt`, and the builds in the run record
+"Release 1.4 build".
+
+The register ring's clock crossing no longer changes a held register
+that the other side can take. During a main reset the response register
+was loaded with RETRY and zero data, so a read that the main side had
+acknowledged just before the reset could be rewritten while the ring
+side took it; and during a ring reset the node's held request was loaded
+without a request, so that with `clk` below its rated frequency a write
+presented during the reset took effect. Neither register is now loaded
+during its domain's reset. The top's bench sweeps a main reset over each
+`clk` cycle of a read and holds every RETRY for a main reset to leave at
+once or after the reset has ended, and its ring-reset test ends with
+`clk` at 10 ns; each fails on the RTL without its mend (design review,
+finding 12). The top and revision B were laid out again from the changed
+netlist; the partition's layouts are those of release 1.3 byte for byte.
+The top's setup slack fell from +53.9 to +35.3 ps and its cell area
+rose 2.4%, so `runs/signoff.csv` was written again for the tops (run
+record "Release 1.4 build", section 3). No ECO script or patch became
+unneeded: revision B and the fixed-range ECO ran again by their scripts.
 
 The partition keeps the router's crosstalk cures, and only the top, which
 places the partitions, turns them off, because there they buffered nets
@@ -93,8 +115,8 @@ builds of both levels side by side (D1 to D3, from e0e3487) and the
 clean builds of 1.1 and 1.2 (T23, T25) gave the same databases byte for
 byte through global route.
 
-Closed since release 1.2: the partition's crosstalk cures and the
-hand-off's revision of the fixed ranges (above).
+Closed since release 1.3: the ring crossing's held registers during a
+reset (above).
 
 Open items are listed below.
 
@@ -106,9 +128,16 @@ Open items are listed below.
   top's 1,024 (`scripts/drc_windows.py`); the rest of each die has not
   been through the deck.
 - Two mutants of the partition (107, 109) survive its own bench as they
-  survived the top's, and three survive at the top. Each is argued in the
-  design review. The mutants check passes with them (30/30 and 18/20 in
-  the partition, 29/30 and 18/20 at the top; P18, T22).
+  survived the top's, and four survive at the top (3, 91, 99 and 107).
+  Each is argued in the design review. The mutants check passes with
+  them (30/30 and 18/20 in the partition, 29/30 and 17/20 at the top;
+  P27, T30). The top's 107 came with the ring crossing's mend, which
+  made the node's copy of the response register equal to it.
+- The tops' power in `runs/signoff.csv` (187.1 to 187.9 mW) is that of
+  the layouts of release 1.1 to 1.3: it was not written again, because
+  the partitions' sign-off reports were missing in the build that wrote
+  the file. The release build's record check passed against it (187.3
+  mW at `tiv`).
 - `tiv_pipe_revb` reads the base partition's files, and sign-off refuses a
   frozen table whose start is the final layout itself, so that level has
   none.
@@ -118,46 +147,50 @@ Open items are listed below.
 
 ## Results
 
-Each figure names its run and the commit that builds it (release 1.3:
+Each figure names its run and the commit that builds it (release 1.4:
+d200036, runs P27, T30, B14 and E29; release 1.3:
 edabbd0, runs P24, T27, B11 and E27, whose sign-off figures equal release
 1.2's; release 1.2:
 6459c21, runs P21, T25, B9 and E24; release 1.1: 9c3c69d, runs P19, T23,
 B7 and E22, and 7d7b3ee, runs P18, T22, B6 and E13; release 1.0:
 d43193e, runs P15, T18 and B1). The layouts of P21, T25, B9 and E24 are
 byte for byte those of P19, T23, B7 and E22, and P19's, T23's and B7's
-those of P18, T22 and B6, so the layout's figures of those runs hold for
-both releases. Figures after routing are sign-off's unless marked as the
+those of P18, T22 and B6, and the partition's layouts of P27 and E29
+those of P24 and E27, so the partition's figures of those runs hold for
+release 1.4 too. The top and revision B of release 1.4 were laid out
+again (T30, B14). Figures after routing are sign-off's unless marked as the
 project's own checks (own) or the flow's.
 
-| Target | Limit | Releases 1.3, 1.2 and 1.1 | Release 1.0 |
+| Target | Limit | Release 1.4 | Release 1.0 |
 |---|---|---|---|
-| Block cells as placed (taps and fill aside) | about 118,000 (specification); about 145,000 (corrected plan) | 151,938: 4 x 26,554 and 45,722, of which 4 x 1,188 and 2,234 spares (P18, T22) | 144,749 |
-| Cells routed | none set | 29,940 partition, 47,602 top (P18, T22) | 27,034 and 45,305 |
-| Spare cells | the change and one more of its size | 1,188 a partition in 12 cone and 29 join clusters, 2,234 at the top in 23 and 52 (P18, T22); the ECO used 181 of the partition's, 1,007 left (E22) | none |
-| Decap | none set | 108.1 pF a partition, 201.0 pF in the top's rows, 633.4 pF in the block at TT; 93.9, 174.5 and 549.9 pF at SS; 128.5, 239.1 and 753.0 pF at FF (P21, T25) | none |
+| Block cells as placed (taps and fill aside) | about 118,000 (specification); about 145,000 (corrected plan) | 151,412: 4 x 26,554 and 45,196, of which 4 x 1,188 and 2,234 spares (P18, T30) | 144,749 |
+| Cells routed | none set | 29,940 partition, 47,123 top (P18, T30) | 27,034 and 45,305 |
+| Spare cells | the change and one more of its size | 1,188 a partition in 12 cone and 29 join clusters, 2,234 at the top in 23 and 52 (P18, T30); the ECO used 181 of the partition's, 1,007 left (E22) | none |
+| Decap | none set | 108.1 pF a partition, 198.3 pF in the top's rows, 630.7 pF in the block at TT; 93.9, 172.1 and 547.6 pF at SS; 128.5, 235.9 and 749.8 pF at FF (P21, T30) | none |
 | Setup and hold, `tiv_pipe` | 0 ps | +6.2 ps (SS), +3.9 ps (FF) (P18) | +4.1 ps, +0.7 ps |
 | Setup and hold, `tiv_pipe_eco1` | 0 ps | +6.4 ps (SS), +4.2 ps (FF) (E22) | |
 | Changed paths of the ECO, setup at SS | 0 ps | +51.0, +45.6 and +85.6 ps; base +97.6, +91.6 and +129.8 ps, flow's timing (E22) | |
 | Cells changed by the fixed-range ECO | metal only | 0 added, removed, resized or moved; 181 spares wired (109 gates, 27 inverter pairs, 18 buffers), 332 nets routed again, no clock net rewired (E22) | |
 | Clock latency of the partition's views, ECO against base | 0.8 ps (plan) | 0.22 ps (SS), 0.19 ps (TT), 0.18 ps (FF), own (E22); 2.36 ps in E13 | |
-| Setup and hold, `tiv` | 0 ps | +53.9 ps (SS), +3.1 ps (FF) (T22) | +30.1 ps, +4.3 ps |
-| Setup and hold, `tiv_eco1` | 0 ps | +53.9 ps (SS), +3.1 ps (FF) (T23, E22) | |
+| Setup and hold, `tiv` | 0 ps | +35.3 ps (SS), +3.1 ps (FF) (T30) | +30.1 ps, +4.3 ps |
+| Setup and hold, `tiv_eco1` | 0 ps | +35.3 ps (SS), +3.1 ps (FF) (T30, E29) | |
+| Setup and hold, `tiv_revb` and `tiv_revb_eco1` | 0 ps | +24.8 ps and +26.3 ps (SS), +3.1 ps (FF) (B14, E29) | |
 | Shift setup and hold, `tiv_pipe` and `tiv_pipe_revb` | 0 ps | +4,957.0 ps (SS), +3.9 ps (FF) (P21) | |
 | Shift setup and hold, `tiv_pipe_eco1` | 0 ps | +4,948.7 ps (SS), +4.2 ps (FF) (E24) | |
-| Shift setup and hold, `tiv`, `tiv_eco1`, `tiv_revb` and `tiv_revb_eco1` | 0 ps | +528.8 ps (SS), +3.1 ps (FF) (T25, B9, E24) | |
-| Flat shift setup and hold across the hierarchy | 0 ps | +529.4 ps (SS), +7.7 ps (FF); the clock gates' test enables +2,673.5 ps and +84.8 ps; the enables of the scan flops of `clk` with the case off +2,726.8 ps and +8.7 ps, own (T25) | |
-| Register clock pins with a rising shift clock | every register | 5,984 of 5,984 in the partition, 32,225 of 32,225 flat, in the stock timer and in the flat check; 807 and 5,719 in the stock timer under the 1.1 shift constraints, own (P21, T25) | |
-| Hold buffers that reach scan inputs only | none set | 520 in the partition (31.3 um2, 0.17% of its core), 550 at the top (37.6 um2), the flow's (P21, T25) | |
-| Flat setup and hold across the hierarchy | 0 ps | +24.0 ps (SS), +7.7 ps (FF); with the ECO's partition +17.4 ps and +7.7 ps, own (T23, E22) | +21.0 ps, +7.1 ps |
-| Partition minimum input budgets against the top's earliest arrival at FF | margin of 0 | least margin 9.0 ps (`hdr_*`), 19.1 ps (`mnt_*`), own (T22) | not checked |
-| Clock insertion and skew inside a partition | 250 ps and 40 ps | 205.4 ps and 29.6 ps (SS), own (T22) | 220.0 ps and 25.2 ps |
-| Clock insertion and skew, flat from `clk` | 595 ps and 100 ps | 469.3 ps and 44.1 ps (SS), own (T22) | 475.5 ps and 38.1 ps |
+| Shift setup and hold, `tiv`, `tiv_eco1`, `tiv_revb` and `tiv_revb_eco1` | 0 ps | +543.8 ps (SS), +3.1 ps (FF) (T30, B14, E29) | |
+| Flat shift setup and hold across the hierarchy | 0 ps | +536.3 ps (SS), +7.8 ps (FF); the clock gates' test enables +2,547.8 ps and +277.3 ps; the enables of the scan flops of `clk` with the case off +2,527.7 ps and +20.9 ps, own (T30) | |
+| Register clock pins with a rising shift clock | every register | 5,984 of 5,984 in the partition, 32,225 of 32,225 flat, in the stock timer and in the flat check (P21, T30); 807 and 5,719 in the stock timer under the 1.1 shift constraints, own (P21, T25) | |
+| Hold buffers that reach scan inputs only | none set | 520 in the partition (31.3 um2, 0.17% of its core), 377 at the top (25.0 um2), the flow's (P21, T30) | |
+| Flat setup and hold across the hierarchy | 0 ps | +23.1 ps (SS), +7.8 ps (FF) (T30); with the ECO's partition +17.4 ps and +7.8 ps, own (T30, E29) | +21.0 ps, +7.1 ps |
+| Partition minimum input budgets against the top's earliest arrival at FF | margin of 0 | least margin 5.0 ps (`hdr_*`), 12.6 ps (`mnt_*`), own (T30) | not checked |
+| Clock insertion and skew inside a partition | 250 ps and 40 ps | 205.9 ps and 29.6 ps (SS), own (T30) | 220.0 ps and 25.2 ps |
+| Clock insertion and skew, flat from `clk` | 595 ps and 100 ps | 462.0 ps and 43.9 ps (SS), own (T30) | 475.5 ps and 38.1 ps |
 | Partition utilization | 53% (window 53.0% to 55.2% at placement) | 54.6% placed, own (P18) | 53.9% |
 | Static IR drop, `tiv_pipe` | at most 1% | 0.37% (P18) | 0.30% |
-| Static IR drop, `tiv` | at most 2% | 1.73% VDD, 1.68% VSS (T22, T23); 1.74% VDD with the ECO's partition (E22) | 1.52%, 1.47% |
-| Power at the workload (TT) | none set | 40.4 mW partition on its own bench, 187.1 mW top with the four copies at that figure (P18, T22) | 28.2 mW on the top's bench, 138.1 mW |
-| Line and branch coverage | 90% | 100% and 100% (partition, own bench), 99.7% and 99.4% (top) | 99.7% and 99.4% (top), 100% and 100% (partition) |
-| Mutants caught | 85% and 70% | 30/30 and 18/20 (partition, own bench), 29/30 and 18/20 (top) | 29/30 and 18/20 (top), 30/30 and 18/20 (partition) |
+| Static IR drop, `tiv` | at most 2% | 1.73% VDD, 1.68% VSS (T30); 1.74% VDD, 1.69% VSS with the ECO's partition (T30, E29) | 1.52%, 1.47% |
+| Power at the workload (TT) | none set | 40.4 mW partition on its own bench, 187.3 mW top with the four copies at that figure (P18, T30) | 28.2 mW on the top's bench, 138.1 mW |
+| Line and branch coverage | 90% | 100% and 100% (partition, own bench), 99.7% and 99.4% (top, T30) | 99.7% and 99.4% (top), 100% and 100% (partition) |
+| Mutants caught | 85% and 70% | 30/30 and 18/20 (partition, own bench), 29/30 and 17/20 (top, T30) | 29/30 and 18/20 (top), 30/30 and 18/20 (partition) |
 
 ## Building and testing
 
@@ -169,8 +202,9 @@ design, testbench, coverage and mutant checks of both levels at both
 revisions of the fixed ranges (`tiv_pipe`, `tiv`, `tiv_pipe_eco1`,
 `tiv_eco1`). The flow and the four sign-off runs go side by side with
 fixed job counts (14 cores in all), each console in `build/ci`. A clean
-run of commit 8a8899f with an empty HOME took 12 min 42 s on an otherwise
-idle machine.
+run of commit 09bf3b9 with an empty HOME took 13 min 6 s, beside four
+single-threaded sign-off runs; on an otherwise idle machine, commit
+8a8899f took 12 min 42 s.
 
 `make signoff` rebuilds both levels to GDS, makes revision B
 (`make eco`) and the fixed-range ECO (`make eco1`), runs the full sign-off

@@ -202,9 +202,8 @@ design, testbench, coverage and mutant checks of both levels at both
 revisions of the fixed ranges (`tiv_pipe`, `tiv`, `tiv_pipe_eco1`,
 `tiv_eco1`). The flow and the four sign-off runs go side by side with
 fixed job counts (14 cores in all), each console in `build/ci`. A clean
-run of commit 09bf3b9 with an empty HOME took 13 min 6 s, beside four
-single-threaded sign-off runs; on an otherwise idle machine, commit
-8a8899f took 12 min 42 s.
+run of commit 1513034 with an empty HOME took 12 min 29 s on an otherwise
+idle machine.
 
 `make signoff` rebuilds both levels to GDS, makes revision B
 (`make eco`) and the fixed-range ECO (`make eco1`), runs the full sign-off
